@@ -1,5 +1,5 @@
 # ==============================================================
-# Makefile  Build of Didgeridoo-RU from RTL to placement
+# Makefile  Build of Didgeridoo-RU from RTL to sign-off
 # ==============================================================
 # Each stage runs again only when the content of its inputs changes:
 # its stamp holds a hash of them, and is rewritten only when that differs.
@@ -24,7 +24,7 @@ SDC       := constraints/flow.sdc constraints/common.sdc
 
 SETUP     := flow/setup.tcl flow/scan_rules.tcl
 
-.PHONY: all synth synth-units floorplan place early check-floorplan ci picture FORCE
+.PHONY: all synth synth-units floorplan place early check-floorplan ci picture signoff FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -137,6 +137,12 @@ ci:
 # ==============================================================
 # Clock tree, routing and sign-off
 # ==============================================================
+
+# The stages themselves are in flow/backend.mk. The whole sign-off run
+# reads the final views, then the own checks run on the same views.
+signoff: final
+	$(SIGNOFF) --out $(BUILD)/signoff/full
+	$(MAKE) --no-print-directory -k checks
 
 # ==============================================================
 # README picture

@@ -5,7 +5,7 @@
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 BACKEND_TCL  := flow/corners.tcl
 
-.PHONY: cts route final
+.PHONY: cts route eco final
 
 # ==============================================================
 # Clock trees
@@ -38,10 +38,22 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
 route: $(BUILD)/route/$(DESIGN).odb
 
 # ==============================================================
+# Closing repair on the routed database
+# ==============================================================
+
+$(BUILD)/eco/inputs.sha: $(BUILD)/route/$(DESIGN).odb FORCE
+	$(call stamp,$< $(BACKEND_TCL) flow/eco.tcl $(SDC))
+
+$(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha
+	$(OPENROAD) flow/eco.tcl > $(@D)/eco.log 2>&1 || { tail -20 $(@D)/eco.log; exit 1; }
+
+eco: $(BUILD)/eco/$(DESIGN).odb
+
+# ==============================================================
 # Final database, netlist, GDS and picture
 # ==============================================================
 
-$(BUILD)/final/inputs.sha: $(BUILD)/route/$(DESIGN).odb FORCE
+$(BUILD)/final/inputs.sha: $(BUILD)/eco/$(DESIGN).odb FORCE
 	$(call stamp,$< $(BACKEND_TCL) flow/final.tcl $(SDC))
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha

@@ -4,7 +4,7 @@
 
 source flow/corners.tcl
 
-read_db build/route/$design.odb
+read_db build/eco/$design.odb
 set ::clock_tree_built 1
 source constraints/flow.sdc
 set_parasitics
@@ -161,7 +161,7 @@ report_clock_skew -hold >> build/final/clock_skew.txt
 # ==============================================================
 
 set markers 0
-set file [open build/route/drc.rpt]
+set file [open build/eco/drc.rpt]
 while {[gets $file line] >= 0} {
     if {[string match "violation type:*" [string trim $line]]} { incr markers }
 }

@@ -106,7 +106,10 @@ estimate_parasitics -global_routing
 report_corners grt
 
 global_route -start_incremental
-repair_design
+# Detailed routes come out longer than the global estimate: with no margin
+# here, about 50 nets ended over the 320 ps slew limit at SS after
+# detailed routing (worst 362 ps), so repair leaves 20% of slew in hand.
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 80
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 10 -max_utilization 80

@@ -10,6 +10,7 @@ patience = 4
 synth = "build/synth/didgeridoo_ru.v"
 odb   = "build/final/didgeridoo_ru.odb"
 gds   = "build/final/didgeridoo_ru.gds"
+def   = "build/final/didgeridoo_ru.def"
 
 # ==============================================================
 # Modes
@@ -113,3 +114,51 @@ scheme = "other"
 from   = ["rst_n", "presetn", "tap_trst_n"]
 modes  = ["capture"]
 reason = "test_mode bypasses the reset synchronizers, and the tester holds every reset inactive through a capture"
+
+# ==============================================================
+# Power and IR drop
+# ==============================================================
+
+# Feed points on the M9 straps under each bump's 25 x 25 um pad, three
+# per pad, at the bump sites of the block specification, section 9.2.
+# The SRAM powers are the requirements' assumed figures, so IR drop is an
+# estimate.
+[power]
+mode = "func"
+sources.VDD = [
+    ["M9", 29.16, 22.36],
+    ["M9", 39.16, 22.36],
+    ["M9", 49.16, 22.36],
+    ["M9", 129.16, 22.36],
+    ["M9", 139.16, 22.36],
+    ["M9", 149.16, 22.36],
+    ["M9", 79.16, 72.36],
+    ["M9", 89.16, 72.36],
+    ["M9", 99.16, 72.36],
+    ["M9", 179.16, 72.36],
+    ["M9", 189.16, 72.36],
+    ["M9", 199.16, 72.36],
+    ["M9", 29.16, 122.36],
+    ["M9", 39.16, 122.36],
+    ["M9", 49.16, 122.36],
+    ["M9", 129.16, 122.36],
+    ["M9", 139.16, 122.36],
+    ["M9", 149.16, 122.36],
+]
+sources.VSS = [
+    ["M9", 84.16, 22.36],
+    ["M9", 94.16, 22.36],
+    ["M9", 184.16, 22.36],
+    ["M9", 194.16, 22.36],
+    ["M9", 34.16, 72.36],
+    ["M9", 44.16, 72.36],
+    ["M9", 134.16, 72.36],
+    ["M9", 144.16, 72.36],
+    ["M9", 84.16, 122.36],
+    ["M9", 94.16, 122.36],
+    ["M9", 184.16, 122.36],
+    ["M9", 194.16, 122.36],
+]
+macro_mw.fakeram7_64x256   = 4.0
+macro_mw.fakeram7_64x21    = 1.0
+macro_mw.fakeregfile_64x64 = 2.5
