@@ -142,7 +142,7 @@ ci:
 # reads the final views, then the own checks run on the same views.
 signoff: final
 	$(SIGNOFF) --out $(BUILD)/signoff/full
-	$(MAKE) --no-print-directory -k checks
+	$(MAKE) --no-print-directory -k checks CHECK_SPEF=$(BUILD)/final/$(DESIGN).spef
 
 # ==============================================================
 # README picture

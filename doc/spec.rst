@@ -859,6 +859,19 @@ been run yet. The early sign-off (``signoff --early``) on the placed
 database passes its sdc, constrained, exceptions and taps checks in
 every mode.
 
+12.5 RTL freeze
+---------------
+
+The RTL is frozen at commit db4082a, the last commit that changed
+``rtl/``. The freeze follows the function group of the sign-off command
+passing on it: eleven bench runs, 98.3% of lines and 95.3% of branches
+covered against the 90% bar, and 30 of 30 mutants and 20 of 20 control
+mutants caught. Coverage is part of the continuous-integration run.
+
+After the freeze an RTL change needs a reason from a report, a review
+row or a failing test, and its commit names that reason. The testbench,
+the models and the back end are not frozen.
+
 13. Sizing
 ==========
 

@@ -36,6 +36,10 @@ foreach corner {slow fast} {
 # Detailed routing
 # ==============================================================
 
+# Detailed routing is most of the back end's time, and nothing else of
+# the flow runs beside it, so it takes 12 of the machine's 15 cores. The
+# count is fixed, so the routes repeat from run to run.
+set_thread_count 12
 detailed_route \
     -output_drc  build/route/drc.rpt \
     -output_maze build/route/maze.log \

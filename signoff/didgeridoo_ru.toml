@@ -121,8 +121,8 @@ reason = "test_mode bypasses the reset synchronizers, and the tester holds every
 
 # Feed points on the M9 straps under each bump's 25 x 25 um pad, three
 # per pad, at the bump sites of the block specification, section 9.2.
-# The SRAM powers are the requirements' assumed figures, so IR drop is an
-# estimate.
+# The SRAM powers come from the limits, which take the requirements'
+# assumed figures, so IR drop is an estimate.
 [power]
 mode = "func"
 sources.VDD = [
@@ -159,6 +159,3 @@ sources.VSS = [
     ["M9", 184.16, 122.36],
     ["M9", 194.16, 122.36],
 ]
-macro_mw.fakeram7_64x256   = 4.0
-macro_mw.fakeram7_64x21    = 1.0
-macro_mw.fakeregfile_64x64 = 2.5

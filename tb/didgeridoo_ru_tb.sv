@@ -2242,7 +2242,10 @@ module didgeridoo_ru_tb;
     pclk_run  = 1;
     start_tck();
 
-    // back to function
+    // back to function. start_tck returns on a clk edge, and the reset
+    // monitor samples the ports on that edge, so the reset falls 0.3 ns
+    // after it, as everywhere else in the bench.
+    #0.3;
     rst_n   = 0;
     presetn = 0;
     agent_on = 1;
