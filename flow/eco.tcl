@@ -19,13 +19,14 @@ file mkdir build/eco
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-define_process_corner -ext_model_index 0 X
-
-# Extracted parasitics at both corners, read once a corner
-proc extract_views {name} {
-    global platform
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef build/eco/$name.spef
+# Extracted parasitics at both corners, read once a corner. The extraction
+# runs in a session of its own, since it drops the router's patches from
+# the database of the session that runs it.
+proc extract_views {database name} {
+    global design
+    set ::env(EXTRACT_DB)   $database
+    set ::env(EXTRACT_SPEF) build/eco/$name.spef
+    exec openroad -no_init -exit -threads 8 flow/extract.tcl >& build/eco/extract_$name.log
     read_spef -corner slow build/eco/$name.spef
     read_spef -corner fast build/eco/$name.spef
 }
@@ -45,18 +46,15 @@ proc eco_state {title} {
     return [list $slew $cap {*}$worst]
 }
 
-extract_views before
+extract_views build/route/$design.odb before
 lassign [eco_state before] slew cap setup_slow hold_slow setup_fast hold_fast
 report_check_types -max_slew -max_capacitance -violators > build/eco/electrical_before.txt
 report_checks -corner fast -path_delay min -group_path_count 20 -digits 1 > build/eco/hold_before.txt
 report_checks -corner slow -path_delay max -group_path_count 20 -digits 1 > build/eco/setup_before.txt
 
-# The margins match what the extraction of the final stage is seen to move
-set hold_target  5e-12
-set setup_target 2e-12
+# Repair runs only for a real miss in this view; it then keeps a margin
 set need [expr {$slew > 0 || $cap > 0 ||
-                min($hold_slow, $hold_fast) < $hold_target ||
-                min($setup_slow, $setup_fast) < $setup_target}]
+                min($hold_slow, $hold_fast) < 0 || min($setup_slow, $setup_fast) < 0}]
 
 if {!$need} {
     puts "ECO: nothing to repair, the routed database passes through"
@@ -88,7 +86,7 @@ foreach net [$block getNets] {
 global_route -start_incremental
 
 repair_design -slew_margin 5 -cap_margin 5
-if {min($setup_slow, $setup_fast) < $setup_target} {
+if {min($setup_slow, $setup_fast) < 0} {
     repair_timing -setup -setup_margin 2 -max_utilization 80
 }
 unset_dont_use $hold_cells
@@ -147,7 +145,7 @@ write_db build/eco/$design.odb
 # Result
 # ==============================================================
 
-extract_views after
+extract_views build/eco/$design.odb after
 eco_state after
 report_check_types -max_slew -max_capacitance -violators > build/eco/electrical_after.txt
 report_checks -corner fast -path_delay min -group_path_count 20 -digits 1 > build/eco/hold_after.txt
