@@ -13,3 +13,4 @@ set apb_clock   tck
 set test_pins   held
 
 source [file join [file dirname [info script]] common.sdc]
+source [file join [file dirname [info script]] scan_idle.sdc]

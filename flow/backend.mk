@@ -42,7 +42,7 @@ route: $(BUILD)/route/$(DESIGN).odb
 # ==============================================================
 
 $(BUILD)/eco/inputs.sha: $(BUILD)/route/$(DESIGN).odb FORCE
-	$(call stamp,$< $(BACKEND_TCL) flow/eco.tcl flow/extract.tcl $(SDC))
+	$(call stamp,$< $(BACKEND_TCL) flow/eco.tcl flow/extract.tcl flow/mode_sta.tcl $(wildcard constraints/*.sdc))
 
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha
 	$(OPENROAD) flow/eco.tcl > $(@D)/eco.log 2>&1 || { tail -20 $(@D)/eco.log; exit 1; }

@@ -1,62 +1,152 @@
 # ==============================================================
 # eco.tcl  Closing repair on the routed database
 # ==============================================================
-# Reads the routed database, extracts its parasitics, and repairs what
-# the extracted view still misses: slew and capacitance at SS, hold at
-# FF and setup at SS. Only new and resized cells move, and only the nets
-# whose pins changed are routed again. With nothing to repair the
-# database passes through unchanged.
+# Extracts the routed database and times each mode SDC at SS and FF, each
+# in a session of its own. The repair then, on the routed database:
+#   - puts a buffer between each input port and the logic it meets;
+#   - puts hold cells ahead of each endpoint that misses hold in a mode,
+#     enough for its deficit at both corners;
+#   - upsizes each clock leaf buffer whose sinks get a slow edge;
+#   - repairs slew, capacitance and setup in the flow's view.
+# Only new and resized cells move, and only the nets they touch are routed
+# again. With nothing to repair the database passes through unchanged.
 
 source flow/corners.tcl
+
+set modes {func capture mbist shift}
+file mkdir build/eco
+foreach old [glob -nocomplain build/eco/*.txt build/eco/*.spef] { file delete $old }
+
+# Extraction drops the router's patches from the database of the session
+# that runs it, so it runs in a session of its own.
+proc extract {database name} {
+    set ::env(EXTRACT_DB)   $database
+    set ::env(EXTRACT_SPEF) build/eco/$name.spef
+    exec openroad -no_init -exit -threads 8 flow/extract.tcl >& build/eco/extract_$name.log
+}
+
+# Endpoint lists of every mode, one session a mode, side by side
+proc time_modes {database name} {
+    global modes
+    set jobs {}
+    foreach mode $modes {
+        lappend jobs [format {STA_DB=%s STA_SPEF=build/eco/%s.spef STA_SDC=constraints/%s.sdc STA_OUT=build/eco/%s_%s STA_SLACK=0 openroad -no_init -exit -threads 2 flow/mode_sta.tcl > build/eco/sta_%s_%s.log 2>&1 &} \
+            $database $name $mode $name $mode $name $mode]
+    }
+    exec sh -c "[join $jobs \n]\nwait"
+    foreach mode $modes {
+        foreach corner {slow fast} {
+            foreach check {setup hold} {
+                if {![file exists build/eco/${name}_${mode}_${corner}_$check.txt]} {
+                    utl::error FLW 43 "timing of mode $mode wrote no $corner $check list, see build/eco/sta_${name}_$mode.log"
+                }
+            }
+        }
+    }
+}
+
+# Endpoint and slack (ps) of each line of a list that report_checks wrote
+# with -format end. A line that ends in a slack but cannot be read stops
+# the stage, so no miss is dropped.
+proc read_misses {file} {
+    set misses {}
+    set handle [open $file]
+    while {[gets $handle line] >= 0} {
+        if {![regexp {\((VIOLATED|MET)\)\s*$} $line]} continue
+        if {![regexp {^(\S+)\s.*\s(-?[0-9.]+)\s+\((VIOLATED|MET)\)\s*$} $line -> endpoint slack]} {
+            utl::error FLW 40 "unread line in $file: $line"
+        }
+        if {$slack < 0} { lappend misses $endpoint $slack }
+    }
+    close $handle
+    return $misses
+}
+
+# Misses by mode and corner, printed, and the hold deficits of each endpoint
+proc summarize {name} {
+    global modes
+    set deficits {}
+    set total 0
+    foreach mode $modes {
+        foreach corner {slow fast} {
+            foreach check {setup hold} {
+                set misses [read_misses build/eco/${name}_${mode}_${corner}_$check.txt]
+                set count [expr {[llength $misses] / 2}]
+                incr total $count
+                set worst 0.0
+                foreach {endpoint slack} $misses {
+                    set worst [expr {min($worst, $slack)}]
+                    if {$check eq "hold"} {
+                        set key $endpoint,$corner
+                        if {![dict exists $deficits $key] || [dict get $deficits $key] < -$slack} {
+                            dict set deficits $key [expr {-$slack}]
+                        }
+                    }
+                }
+                puts [format "%-7s %-8s %-5s %-5s misses %5d, worst %8.1f ps" $name $mode $corner $check $count $worst]
+            }
+        }
+    }
+    return [list $total $deficits]
+}
+
+extract build/route/$design.odb before
+time_modes build/route/$design.odb before
+lassign [summarize before] before_total deficits
+
+# ==============================================================
+# Session
+# ==============================================================
 
 read_db build/route/$design.odb
 set ::clock_tree_built 1
 source constraints/flow.sdc
 set_parasitics
+read_spef -corner slow build/eco/before.spef
+read_spef -corner fast build/eco/before.spef
+set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
-file mkdir build/eco
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-# Extracted parasitics at both corners, read once a corner. The extraction
-# runs in a session of its own, since it drops the router's patches from
-# the database of the session that runs it.
-proc extract_views {database name} {
-    global design
-    set ::env(EXTRACT_DB)   $database
-    set ::env(EXTRACT_SPEF) build/eco/$name.spef
-    exec openroad -no_init -exit -threads 8 flow/extract.tcl >& build/eco/extract_$name.log
-    read_spef -corner slow build/eco/$name.spef
-    read_spef -corner fast build/eco/$name.spef
-}
-
-# Slew and capacitance violators at the slow corner, and the worst slacks
-proc eco_state {title} {
-    set slew [sta::max_slew_violation_count]
-    set cap  [sta::max_capacitance_violation_count]
-    report_corners $title
-    puts [format "%-10s max slew violations %d, max capacitance violations %d" $title $slew $cap]
-    set worst {}
-    foreach corner {slow fast} {
-        foreach check {max min} {
-            lappend worst [sta::worst_slack_scene [sta::find_scene $corner] $check]
+# Ports that meet logic with no buffer between: an input whose net reaches
+# a cell other than a buffer, an output whose net holds one
+set bare_ports {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    foreach iterm [$net getITerms] {
+        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            lappend bare_ports $bterm
+            break
         }
     }
-    return [list $slew $cap {*}$worst]
 }
 
-extract_views build/route/$design.odb before
-lassign [eco_state before] slew cap setup_slow hold_slow setup_fast hold_fast
-report_check_types -max_slew -max_capacitance -violators > build/eco/electrical_before.txt
-report_checks -corner fast -path_delay min -group_path_count 20 -digits 1 > build/eco/hold_before.txt
-report_checks -corner slow -path_delay max -group_path_count 20 -digits 1 > build/eco/setup_before.txt
+# Clock leaf buffers whose sinks see more than 60 ps of slew at SS (in ps,
+# the SDC's unit). Sign-off holds clock pins to 60 ps at the typical
+# corner, where the same edge was about 11% faster in run 09.
+set clock_slew_limit 60.0
+set slow_leaves {}
+foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $clock_slew_limit} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match BUFx12* [[[$iterm getInst] getMaster] getName]]} {
+            dict set slow_leaves [[$iterm getInst] getName] 1
+        }
+    }
+}
 
-# Repair runs only for a real miss in this view; it then keeps a margin
-set need [expr {$slew > 0 || $cap > 0 ||
-                min($hold_slow, $hold_fast) < 0 || min($setup_slow, $setup_fast) < 0}]
+set slew_count [sta::max_slew_violation_count]
+set cap_count  [sta::max_capacitance_violation_count]
+puts "ECO: $before_total mode misses, [dict size $deficits] hold deficits, [llength $bare_ports] bare ports,\
+      [dict size $slow_leaves] slow clock leaves, $slew_count slew and $cap_count capacitance violations"
 
-if {!$need} {
+if {$before_total == 0 && ![llength $bare_ports] && ![dict size $slow_leaves] &&
+    $slew_count == 0 && $cap_count == 0} {
     puts "ECO: nothing to repair, the routed database passes through"
     write_db build/eco/$design.odb
     file copy -force build/route/drc.rpt build/eco/drc.rpt
@@ -85,13 +175,71 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
-repair_design -slew_margin 5 -cap_margin 5
-if {min($setup_slow, $setup_fast) < 0} {
-    repair_timing -setup -setup_margin 2 -max_utilization 80
+# Port buffers. An input's buffer takes every load of the port; an
+# output's drives the port alone.
+proc sta_pin {iterm} {
+    sta::find_pin [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 5 -max_utilization 80
-set_dont_use $hold_cells
+set count 0
+foreach bterm $bare_ports {
+    set name [$bterm getName]
+    if {[$bterm getIoType] eq "INPUT"} {
+        set loads [lmap iterm [[$bterm getNet] getITerms] { sta_pin $iterm }]
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $loads -buffer_name eco_port_$count
+    } else {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_ports $name] -buffer_name eco_port_$count
+    }
+    puts "ECO: buffer at port $name"
+    incr count
+}
+
+# Hold cells. An HB4xp67 gives at least 50 ps at SS and 28 ps at FF with
+# the early derate, and each endpoint gets enough for both corners and a
+# margin of 10 and 6 ps.
+set hold_cell  HB4xp67_ASAP7_75t_L
+set hold_delay {slow 50.0 fast 28.0}
+set hold_margin {slow 10.0 fast 6.0}
+set endpoints {}
+dict for {key deficit} $deficits {
+    lassign [split $key ,] endpoint corner
+    set cells [expr {int(ceil(($deficit + [dict get $hold_margin $corner]) / [dict get $hold_delay $corner]))}]
+    if {![dict exists $endpoints $endpoint] || [dict get $endpoints $endpoint] < $cells} {
+        dict set endpoints $endpoint $cells
+    }
+}
+set count 0
+dict for {endpoint cells} $endpoints {
+    set bterm [$block findBTerm $endpoint]
+    if {$bterm eq "NULL"} {
+        set pin [sta::find_pin $endpoint]
+        if {$pin eq "NULL" || $pin eq ""} { utl::error FLW 41 "no pin or port $endpoint" }
+    } else {
+        # An output port: the cells go ahead of its buffer
+        set pin ""
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set pin [get_pins [[$iterm getInst] getName]/A]
+            }
+        }
+        if {$pin eq ""} { utl::error FLW 42 "output $endpoint has no driver with an input A" }
+    }
+    for {set index 0} {$index < $cells} {incr index} {
+        insert_buffer -buffer_cell $hold_cell -load_pins $pin -buffer_name eco_hold_$count
+        incr count
+    }
+    puts [format "ECO: %2d hold cells ahead of %s" $cells $endpoint]
+}
+
+# Clock leaves
+dict for {name _} $slow_leaves {
+    set inst [$block findInst $name]
+    set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+    $inst swapMaster $master
+    puts "ECO: clock leaf $name upsized to BUFx16f"
+}
+
+repair_design -slew_margin 5 -cap_margin 5
+repair_timing -setup -setup_margin 2 -max_utilization 80
 
 # Only new and resized cells move
 set moved {}
@@ -145,12 +293,6 @@ write_db build/eco/$design.odb
 # Result
 # ==============================================================
 
-extract_views build/eco/$design.odb after
-eco_state after
-report_check_types -max_slew -max_capacitance -violators > build/eco/electrical_after.txt
-report_checks -corner fast -path_delay min -group_path_count 20 -digits 1 > build/eco/hold_after.txt
-report_checks -corner slow -path_delay max -group_path_count 20 -digits 1 > build/eco/setup_after.txt
-
 set markers 0
 set file [open build/eco/drc.rpt]
 while {[gets $file line] >= 0} {
@@ -158,3 +300,7 @@ while {[gets $file line] >= 0} {
 }
 close $file
 puts "ECO: router markers after the last pass: $markers"
+
+extract build/eco/$design.odb after
+time_modes build/eco/$design.odb after
+summarize after

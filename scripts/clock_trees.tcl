@@ -52,6 +52,9 @@ if {[info exists ::env(CHECK_FAULT)] && $::env(CHECK_FAULT) ne ""} {
     source $::env(CHECK_FAULT)
 }
 set_propagated_clock [all_clocks]
+# Properties read before the timing graph exists crash OpenSTA once a SPEF
+# is read, so the graph is built and timed first.
+report_checks -path_delay max -group_path_count 1 > /dev/null
 puts "Timing: $sdc, SS corner, parasitics $parasitics"
 
 # ==============================================================

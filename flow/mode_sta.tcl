@@ -1,0 +1,28 @@
+# ==============================================================
+# mode_sta.tcl  Endpoint slack of one mode, in a session of its own
+# ==============================================================
+# One SDC is read per session, so the closing repair times each mode in
+# a session of this script and reads the endpoint lists it writes.
+#   STA_DB    database to read
+#   STA_SPEF  its extracted parasitics, read at both corners
+#   STA_SDC   the mode's constraints
+#   STA_OUT   prefix of the lists: PREFIX_CORNER_setup.txt and _hold.txt
+#   STA_SLACK endpoints with less slack than this (ps) are listed
+
+source flow/corners.tcl
+
+read_db $::env(STA_DB)
+set ::clock_tree_built 1
+read_sdc $::env(STA_SDC)
+set_parasitics
+read_spef -corner slow $::env(STA_SPEF)
+read_spef -corner fast $::env(STA_SPEF)
+set_propagated_clock [all_clocks]
+
+foreach corner {slow fast} {
+    foreach {check path} {setup max hold min} {
+        report_checks -corner $corner -path_delay $path -format end -endpoint_path_count 1 \
+            -group_path_count 100000 -slack_max $::env(STA_SLACK) > $::env(STA_OUT)_${corner}_$check.txt
+    }
+}
+report_check_types -max_slew -max_capacitance -violators > $::env(STA_OUT)_electrical.txt
