@@ -21,8 +21,10 @@ set_max_delay 20000 -ignore_clock_latency -from [get_ports rst_n]
 
 # scan_en is held at 1, so every scan flop takes SI: the kit's SDFH cells
 # compute (SE & SI) | (!SE & D), and D is not sampled in this mode. Their
-# views give the D checks no condition on SE, so hold to those D pins is
-# not checked here; setup to them stays timed. The scan shift check of the
-# project shifts a flush and a pattern through every chain of the final
-# netlist, which shows that shift takes SI alone.
-set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == D"]
+# views give the D checks no condition on SE, so hold from registers to
+# those D pins is not checked here; setup to them stays timed, and so
+# does hold from the ports, which keep their checks in every mode. The
+# scan shift check of the project shifts a flush and a pattern through
+# every chain of the final netlist, which shows that shift takes SI alone.
+set_false_path -hold -from [all_registers] \
+    -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == D"]

@@ -6,10 +6,12 @@
 #   - puts a buffer between each input port and the logic it meets;
 #   - puts hold cells ahead of each endpoint that misses hold in a mode,
 #     enough for its deficit at both corners;
-#   - upsizes each clock leaf buffer whose sinks get a slow edge;
 #   - repairs slew, capacitance and setup in the flow's view.
 # Only new and resized cells move, and only the nets they touch are routed
 # again. With nothing to repair the database passes through unchanged.
+# Upsizing the clock leaves whose sinks see a slow edge was tried in run
+# 11 and made the worst clock-pin slew at TT worse (62.0 to 72.8 ps), so
+# it is not done.
 
 source flow/corners.tcl
 
@@ -98,13 +100,17 @@ lassign [summarize before] before_total deficits
 # Session
 # ==============================================================
 
+# Parasitics ahead of the SDC, whose port budgets count from the mean
+# clock arrival, and again after it for its loads
 read_db build/route/$design.odb
-set ::clock_tree_built 1
-source constraints/flow.sdc
 set_parasitics
 read_spef -corner slow build/eco/before.spef
 read_spef -corner fast build/eco/before.spef
+set ::clock_tree_built 1
+source constraints/flow.sdc
 set_propagated_clock [all_clocks]
+read_spef -corner slow build/eco/before.spef
+read_spef -corner fast build/eco/before.spef
 set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]
@@ -124,28 +130,12 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-# Clock leaf buffers whose sinks see more than 60 ps of slew at SS (in ps,
-# the SDC's unit). Sign-off holds clock pins to 60 ps at the typical
-# corner, where the same edge was about 11% faster in run 09.
-set clock_slew_limit 60.0
-set slow_leaves {}
-foreach pin [get_pins -hierarchical */CLK] {
-    set slew [get_property $pin slew_max]
-    if {$slew eq "" || $slew <= $clock_slew_limit} continue
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [string match BUFx12* [[[$iterm getInst] getMaster] getName]]} {
-            dict set slow_leaves [[$iterm getInst] getName] 1
-        }
-    }
-}
-
 set slew_count [sta::max_slew_violation_count]
 set cap_count  [sta::max_capacitance_violation_count]
 puts "ECO: $before_total mode misses, [dict size $deficits] hold deficits, [llength $bare_ports] bare ports,\
-      [dict size $slow_leaves] slow clock leaves, $slew_count slew and $cap_count capacitance violations"
+      $slew_count slew and $cap_count capacitance violations"
 
-if {$before_total == 0 && ![llength $bare_ports] && ![dict size $slow_leaves] &&
+if {$before_total == 0 && ![llength $bare_ports] &&
     $slew_count == 0 && $cap_count == 0} {
     puts "ECO: nothing to repair, the routed database passes through"
     write_db build/eco/$design.odb
@@ -228,14 +218,6 @@ dict for {endpoint cells} $endpoints {
         incr count
     }
     puts [format "ECO: %2d hold cells ahead of %s" $cells $endpoint]
-}
-
-# Clock leaves
-dict for {name _} $slow_leaves {
-    set inst [$block findInst $name]
-    set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
-    $inst swapMaster $master
-    puts "ECO: clock leaf $name upsized to BUFx16f"
 }
 
 repair_design -slew_margin 5 -cap_margin 5

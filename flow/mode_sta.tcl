@@ -11,13 +11,18 @@
 
 source flow/corners.tcl
 
+# The SDC places the port budgets at the mean clock arrival, which it
+# reads when it is sourced, so the parasitics come first, and are read
+# again after it for the loads that it sets.
 read_db $::env(STA_DB)
-set ::clock_tree_built 1
-read_sdc $::env(STA_SDC)
 set_parasitics
 read_spef -corner slow $::env(STA_SPEF)
 read_spef -corner fast $::env(STA_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(STA_SDC)
 set_propagated_clock [all_clocks]
+read_spef -corner slow $::env(STA_SPEF)
+read_spef -corner fast $::env(STA_SPEF)
 
 foreach corner {slow fast} {
     foreach {check path} {setup max hold min} {
