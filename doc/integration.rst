@@ -224,10 +224,12 @@ The static drop inside the block is limited to 3% of each rail (18.9 mV
 at 0.63 V), measured from the bump pads. Any drop above the bumps, in
 the package and the chip, adds to it and belongs to the chip budget.
 The SRAM powers of the analysis are 4 mW for each 64x256, 1 mW for
-each 64x21 and 2.5 mW for each two-port macro, 30 mW in all. With the
-logic, the block draws an estimated 43 to 46 mW at full-rate
-checkpointing, a figure made for the planned cell count. These figures
-are estimates.
+each 64x21 and 2.5 mW for each two-port macro, 30 mW in all. The
+sign-off command adds them to each macro's own Liberty power, and with
+the logic of the routed block it reports 94.7 mW at TT on the workload
+run, of which 68.6 mW is macro power. At that power the drop inside the
+block is 5.48% on VDD and 4.84% on VSS, over the 3% limit (block
+specification, section 9.3). These figures are estimates.
 
 9. Hand-off
 ===========
@@ -249,3 +251,8 @@ kept in the repository.
 - SDC for each mode: ``func``, ``shift``, ``capture`` and ``mbist``.
 - The Didgeridoo-RU interface document, the block specification and
   these notes.
+
+``make signoff`` builds the GDS, the database, the netlist, the chain
+order, the BIST results, the SPEF and the SDCs above. The LEF abstract,
+the Liberty timing model and the test-access description are not built
+yet.

@@ -673,6 +673,18 @@ to the cells it feeds under about 1.5 ohm. The grid is checked for IR
 at the floorplan, before placement is judged. IR results rest on the
 stated SRAM powers and are estimates.
 
+The sign-off run on the routed block (run 14 in the runs folder) gives
+94.7 mW at TT on the workload run, far over the estimate above. Of it,
+68.6 mW is macro power: the sign-off command adds the stated SRAM
+powers (30 mW) to each macro's own Liberty power (38.5 mW over the 12
+macros), so the SRAMs count about twice what the requirements assume.
+The logic, with 80,007 cells against the planned 47,300, draws about
+26 mW. At that power the static drop is 5.48% on VDD and 4.84% on VSS,
+against the 3% limit: the drop map rises from about 2.5% at the feed
+points to 3 to 4% over most of the south-east quarter, and to 5.5% where
+each staging macro's current enters the grid. This limit is not met
+(see the README of the repository).
+
 10. Clock trees
 ===============
 
@@ -841,12 +853,16 @@ of their counterexamples has a directed case in the runs above.
 12.3 Project scripts
 --------------------
 
-The project scripts cover a scan shift simulation through each
-chain of the final netlist, a four-state reset check in Icarus in which
-no control output is unknown after reset, utilization and aspect
-ratio, SLVT share, chain balance, BIST on the routed netlist, and in CI
-the floorplan and scan targets of the placed design. None of them has
-been run yet.
+The project scripts (``make checks``) cover a scan shift simulation
+through each chain of the final netlist, a four-state reset check in
+Icarus in which no control output is unknown after reset, utilization
+and aspect ratio, SLVT share, chain balance, the clock trees, and BIST
+on the routed netlist, and in CI the floorplan and scan targets of the
+placed design. Each fails on its bad case in ``tests/cases``
+(``make checks-cases``). On the final views of run 13 all pass but the
+clock-tree check, which finds the core tree's insertion (544 to 666 ps
+against 400 ps), its skew (121 ps against 60 ps) and the SRAM clock
+lead (-3 ps against 30 to 70 ps) outside the plan of section 10.
 
 12.4 Sign-off
 -------------
@@ -854,10 +870,9 @@ been run yet.
 Sign-off is the ``signoff`` command, configured for the block in the
 signoff folder, on all four modes at the SS and FF corners with extracted
 parasitics and 5% OCV. ``make signoff`` rebuilds the block from a clean
-checkout to GDS and runs the command and the scripts above. It has not
-been run yet. The early sign-off (``signoff --early``) on the placed
-database passes its sdc, constrained, exceptions and taps checks in
-every mode.
+checkout to GDS, runs the command and then the scripts above. The
+verdict of the last run, the items it leaves open and the run that made
+each figure are in the README of the repository and in the runs folder.
 
 12.5 RTL freeze
 ---------------
