@@ -1,9 +1,9 @@
 .. ==============================================================
-.. 05-signoff.rst  Runs 09 to 12, back end, sign-off and closing repair
+.. 05-signoff.rst  Runs 09 to 15, back end, sign-off and closing repair
 .. ==============================================================
 
 =========================================================
-Run 09 to 12, back end, whole sign-off and closing repair
+Run 09 to 15, back end, whole sign-off and closing repair
 =========================================================
 
 Run 09: back end from synthesis to GDS
@@ -121,9 +121,64 @@ first, and the leaf upsizing was taken out of the repair.
 Run 13: closing repair again
 ============================
 
-(figures below, from the stage's log)
+The same stage (commit 9b7c5a6) on the routed database of run 09, now
+with the shift exception starting at registers, the parasitics read
+ahead of each mode SDC, and no clock-leaf upsizing. It found 143 hold
+misses (2 and 33 in capture, 53 and 55 in shift, at SS and FF) and the
+26 bare ports, made 244 cells new or resized, and routed 349 nets again
+with no marker after the sixth pass. Its own timing then showed no miss
+in any mode at either corner. The final stage reported, in the flow's
+view::
+
+    setup worst slack      slow       11.7 ps
+    hold worst slack       fast        3.4 ps
+    tree clk               slow  10067 sinks  latency  507.5 ..  624.2, mean  545.4, skew 116.7 ps
+    tree pclk              slow    112 sinks  latency  133.4 ..  147.9, mean  135.5, skew  14.5 ps
+    tree tck               slow     74 sinks  latency  164.1 ..  196.1, mean  169.5, skew  32.1 ps
+    SRAM clocks            slow     16 pins   ahead of the mean -18.9 ..  23.4 ps
+    cells                      80008
+    utilization                 58.3 %
+
+The own checks on these views (``make checks``) pass but the clock-tree
+check, which finds the core tree outside the plan (insertion 544 to 666
+ps against 400, skew 122 ps against 60, SRAM lead -3 ps against 30 to
+70). BIST passes on all 12 macros of the routed netlist
+(bist_results.txt in this folder).
 
 Run 14: whole sign-off on run 13
 ================================
 
-(figures below, from the sign-off report)
+``signoff run signoff/didgeridoo_ru.toml --record`` took 23 minutes and
+ended ``SIGNOFF FAIL``: 25 checks passed and three failed. From its
+report::
+
+    FAIL  slack        81 of 84 items passed
+            fail hold/shift/SS: -0.059682 ns (at least 0), scan_in[2] to u_apb.core_rdata[20]$_SDFFCE_PN0P_/SI; 3 of 12087 endpoints miss
+            fail hold/shift/TT: -0.040486 ns (at least 0), scan_in[2] to u_apb.core_rdata[20]$_SDFFCE_PN0P_/SI; 3 of 12087 endpoints miss
+            fail hold/shift/FF: -0.029509 ns (at least 0), scan_in[2] to u_apb.core_rdata[20]$_SDFFCE_PN0P_/SI; 12 of 12087 endpoints miss
+    FAIL  ir           0 of 2 items passed
+            fail drop/VDD: 5.4764 % (at most 3), 38.3 mV at u_stage.u_sram_stage_3.u_macro (189.912, 30.096)
+            fail drop/VSS: 4.8376 % (at most 3), 33.9 mV at u_stage.u_sram_stage_0.u_macro (39.912, 30.096)
+    FAIL  clocks       31 of 35 items passed
+            fail slew/func/TT: 62.027 ps (at most 60), u_reload.g_place[0].data[216]$_DFFE_PP_/CLK; 3 of 10253 pins over
+            (the same in shift, capture and mbist)
+
+Worst setup slack is +13.1 ps at SS in func, capture and mbist and +332
+ps in shift; worst hold outside shift is +0.4 ps (capture at FF). The
+shift misses lie at chain heads behind clock gates. In the repair's own
+sessions a gate whose SE is held at 1 passes no clock edge in OpenSTA,
+so those registers are untimed there and the repair did not see them;
+the sign-off command times them. The power is 94.7 mW, as in run 10.
+The DRC deck ran on 69 of the die's 345 windows and judged no marker.
+
+Run 15: whole sign-off with the pending list
+============================================
+
+The three misses of run 14 went to signoff/pending, each with its
+figure, and the whole run was repeated on the same views without
+``--record``, so that its figures are compared with runs/signoff.csv.
+It ended::
+
+    SIGNOFF OPEN didgeridoo_ru (not signed off): 26 passed; open: ir, slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with every figure within 2% of runs/signoff.csv (record, 16 of 16).

@@ -63,7 +63,7 @@ exist at that stage. The commit is the one whose files made the run.
      - 945 mm of wire
    * - 05
      - clock tree
-     - this commit
+     - 4a9e593
      - 0 or better
      - 0
      - 0 or better
@@ -72,7 +72,7 @@ exist at that stage. The commit is the one whose files made the run.
      - 18,480 um2 of cells, 58%
    * - 06
      - global route
-     - this commit
+     - 4a9e593
      - 0 or better
      - 0
      - 0 or better
@@ -81,22 +81,96 @@ exist at that stage. The commit is the one whose files made the run.
      - 18,539 um2 of cells, 59%
    * - 07
      - detailed route
-     - this commit
+     - 4a9e593
      - --
      - --
      - --
      - 0
      - 0 (33,367 after the first pass)
      - done
+   * - 08
+     - final views, GDS
+     - 4a9e593
+     - +2.6
+     - 0
+     - +2.4
+     - 0
+     - 0 router markers
+     - 79,663 cells; flow view
+   * - 09
+     - final views, GDS
+     - a7bab7c
+     - +13.4
+     - 0
+     - +3.4
+     - 0
+     - 0 router markers
+     - 79,765 cells, 58.2%; flow view
+   * - 10
+     - whole sign-off of run 09
+     - a7bab7c
+     - -7,082
+     - -105,600
+     - -459
+     - --
+     - 0 (deck)
+     - SIGNOFF FAIL: ir, slack, clocks, electrical
+   * - 11
+     - closing repair, final
+     - 323dbdd
+     - +12.6
+     - 0
+     - +1.0
+     - 0
+     - 0 router markers
+     - 80,007 cells, 58.3%; flow view
+   * - 12
+     - whole sign-off of run 11
+     - 323dbdd
+     - +12.6
+     - 0
+     - -52.1
+     - --
+     - 0 (deck)
+     - SIGNOFF FAIL: ir, slack, clocks, constrained
+   * - 13
+     - closing repair, final
+     - 9b7c5a6
+     - +11.7
+     - 0
+     - +3.4
+     - 0
+     - 0 router markers
+     - 80,008 cells, 58.3%; flow view
+   * - 14
+     - whole sign-off of run 13
+     - 9b7c5a6
+     - +13.1
+     - 0
+     - -59.7
+     - --
+     - 0 (deck)
+     - SIGNOFF FAIL: ir, slack, clocks
+   * - 15
+     - whole sign-off of run 13, pending list
+     - d543701
+     - +13.1
+     - 0
+     - -59.7
+     - --
+     - 0 (deck)
+     - SIGNOFF OPEN: ir, slack, clocks; 26 passed with record
 
 Runs 05 to 07 time the flow SDC alone, with placement or global-route
 parasitics, at SS and FF, so "0 or better" is the flow's own view and
-not a sign-off figure. Run 08 (final, OpenROAD extraction, SS and FF): worst setup +2.6 ps,
-worst hold +2.4 ps at FF, 0 router markers, about 50 max-slew
-violations at SS, 79,663 cells, GDS streamed; not yet judged by the
-sign-off command. Four records in this folder give cause, diagnosis and outcome:
-"Run 01 and 02, sizing" (cells per unit and the bank count), "Run 03
-and 04, placement" (floorplan, early IR, placement and a trial global
-route) "Bench and mutant runs" (the functional sign-off runs and
-the two faults that the reset-release checks found) and "Run 05 to 07,
-clock tree and routing".
+not a sign-off figure; so are the rows marked "flow view". Runs 10, 12,
+14 and 15 are whole runs of the sign-off command, whose slack is the
+worst over the four modes at SS, TT and FF (setup in func at SS, hold
+in shift at SS), with TNS the worst mode's total. Five records in this
+folder give cause, diagnosis and outcome: "Run 01 and 02, sizing"
+(cells per unit and the bank count), "Run 03 and 04, placement"
+(floorplan, early IR, placement and a trial global route), "Bench and
+mutant runs" (the functional sign-off runs and the two faults that the
+reset-release checks found), "Run 05 to 07, clock tree and routing" and
+"Run 09 to 15, back end, whole sign-off and closing repair". signoff.csv holds the figures of run 14, and bist_results.txt the
+BIST run on the final netlist of run 13.
