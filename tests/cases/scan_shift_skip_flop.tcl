@@ -7,14 +7,14 @@
 
 set block [ord::get_db_block]
 
-# The SI pin that a net feeds, through any buffers
+# The SI pin that a net feeds, through any buffers and hold cells
 proc scan_sink {net} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst   [$iterm getInst]
         set master [[$inst getMaster] getName]
         if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} { return $iterm }
-        if {[string match BUF* $master]} {
+        if {[regexp {^(BUF|HB)} $master]} {
             set found [scan_sink [[$inst findITerm Y] getNet]]
             if {$found ne ""} { return $found }
         }

@@ -106,7 +106,15 @@ Open:
 - the shift exception on scan-flop D pins rests on the cells' Liberty
   function and the own scan shift check, not on a formal proof;
 - the closing repair sizes its hold cells from fixed per-cell delays
-  (50 ps at SS, 28 ps at FF) and checks them only by timing afterwards.
+  (50 ps at SS, 28 ps at FF) and checks them only by timing afterwards;
+- the bad case of the clock-tree check fails for core skew, which the
+  final design now fails too, so on the final views it no longer shows
+  that the check tells a good tree from a bad one;
+- the DRC deck of the sign-off command ran on 69 of the die's 345
+  windows in run 14, not on the whole die.
+
+Every bad case in tests/cases fails its check for the item it names on
+the final views of run 13 (`make checks-cases`).
 
 ## Building and testing
 
