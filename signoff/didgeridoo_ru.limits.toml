@@ -13,10 +13,15 @@ ir_drop_pct = 3
 top_layer        = "M7"
 top_supply_layer = "M9"
 
+# The specification assumes 4 mW per 64x256, 1 mW per 64x21 and 2.5 mW
+# per two-port macro. The sign-off command adds macro_mw to each macro's
+# own Liberty power, and the kit's SRAM views already draw 2.29 mW per
+# clock pin at 1.176 ns (2.69 pJ a cycle). Only the 64x256 falls short of
+# its assumed figure, so it alone gets the difference. Every macro then
+# carries at least its assumed power, and the 64x21 and two-port macros
+# more, so the IR drop errs high.
 [power]
-macro_mw.fakeram7_64x256   = 4.0
-macro_mw.fakeram7_64x21    = 1.0
-macro_mw.fakeregfile_64x64 = 2.5
+macro_mw.fakeram7_64x256   = 1.75
 
 # ==============================================================
 # Clocks
@@ -144,3 +149,9 @@ load_ff   = 10
 [[goal]]
 figure = "bench_line_updates_per_kcycle"
 min    = 2000
+
+# Outline at RTL freeze: the 1.6:1 core at 56% starting utilization
+# (225.504 x 140.40 um) with its 2.16 um margin, 229.824 x 144.72 um
+[[goal]]
+figure = "die_area_um2"
+max    = 33300
