@@ -25,9 +25,10 @@ MACRO_MODELS  := tb/models/ru_macro_fault_pkg.sv tb/models/fakeram7_64x256.v \
                  tb/models/fakeram7_64x21.v tb/models/fakeregfile_64x64.v
 BENCH         := model/ru_ref_model.sv tb/didgeridoo_ru_tb.sv
 
-.PHONY: checks checks-cases scan-shift chain-balance reset-x slvt-share core-shape clock-trees bist
+.PHONY: checks checks-cases scan-shift chain-balance reset-x slvt-share core-shape clock-trees bist \
+        shift-exception
 
-checks: scan-shift chain-balance reset-x slvt-share core-shape clock-trees bist
+checks: $(VIEWS) scan-shift chain-balance reset-x slvt-share core-shape clock-trees bist shift-exception
 
 # ==============================================================
 # Helpers
@@ -117,6 +118,13 @@ clock-trees:
 	    $(OPENROAD) scripts/clock_trees.tcl)
 
 # ==============================================================
+# Scan-shift hold exception
+# ==============================================================
+
+shift-exception:
+	$(call report,shift_exception,CHECK_DESIGN=$(CHECK_DB) $(OPENROAD) scripts/shift_exception.tcl)
+
+# ==============================================================
 # BIST on the netlist
 # ==============================================================
 
@@ -152,6 +160,8 @@ checks-cases: $(CHECKS)/cells.v
 	    CHECK_FAULT=tests/cases/core_shape_narrow.tcl $(OPENROAD) scripts/core_shape.tcl)
 	$(call refuse,tests/cases/clock_trees_loaded_leaf.tcl,CHECK_DESIGN=$(CHECK_DB) CHECK_SDC=$(CHECK_SDC) \
 	    CHECK_SPEF=$(CHECK_SPEF) CHECK_FAULT=tests/cases/clock_trees_loaded_leaf.tcl $(OPENROAD) scripts/clock_trees.tcl)
+	$(call refuse,tests/cases/shift_exception_free_se.tcl,CHECK_DESIGN=$(CHECK_DB) \
+	    CHECK_FAULT=tests/cases/shift_exception_free_se.tcl $(OPENROAD) scripts/shift_exception.tcl)
 	$(call bist_sim,$(CHECK_NETLIST),$(STUCK_MODELS),$(CHECKS)/cases/bist,+max_fails=1000000)
 	$(call refuse,tests/cases/bist_stuck_check.v,tclsh scripts/bist_results.tcl $(CHECKS)/cases/bist/run.log \
 	    $(CHECK_NETLIST) $(CHECKS)/cases/bist/bist_results.txt)
