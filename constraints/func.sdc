@@ -8,6 +8,11 @@ set_case_analysis 0 [get_ports test_mode]
 # scan_en is low outside shift, which opens the scan multiplexers' functional input.
 set_case_analysis 0 [get_ports scan_en]
 
+# BIST starts only while rst_n is low and stops when the core leaves reset,
+# so functional traffic never meets it: the BIST run flag is held clear,
+# and the macro multiplexers pass the functional side.
+set_case_analysis 1 [get_pins {u_mbist.running$_SDFF_PN0_/QN}]
+
 set core_clock  clk
 set apb_clock   pclk
 set test_pins   held
