@@ -22,9 +22,10 @@ ORFS_OUT  := $(BUILD)/orfs/results/asap7/$(DESIGN)/base
 RTL       := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC       := constraints/flow.sdc constraints/common.sdc
 
-SETUP     := flow/setup.tcl flow/scan_rules.tcl
+SETUP     := flow/setup.tcl flow/scan_rules.tcl flow/clock_gate_views.sh
+VIEWS     := $(BUILD)/lib/views.done
 
-.PHONY: all synth synth-units floorplan place early check-floorplan ci picture signoff FORCE
+.PHONY: all synth synth-units floorplan early-ir place early check-floorplan ci picture signoff FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -70,7 +71,10 @@ synth-units: $(BUILD)/units/stat.txt
 # Floorplan, scan swap and power grid
 # ==============================================================
 
-$(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(DESIGN).v FORCE
+$(VIEWS): flow/clock_gate_views.sh
+	sh $< $(@D)
+
+$(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(DESIGN).v $(VIEWS) FORCE
 	$(call stamp,$< $(SETUP) flow/floorplan.tcl $(SDC))
 
 $(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/floorplan/inputs.sha
@@ -87,6 +91,13 @@ $(BUILD)/pdn/inputs.sha: $(BUILD)/scan/$(DESIGN).odb FORCE
 
 $(BUILD)/pdn/$(DESIGN).odb: $(BUILD)/pdn/inputs.sha
 	$(OPENROAD) flow/pdn.tcl > $(@D)/pdn.log 2>&1 || { tail -20 $(@D)/pdn.log; exit 1; }
+
+# Static drop of the grid at the floorplan, with sign-off's power model
+$(BUILD)/pdn/early_ir.log: $(BUILD)/pdn/$(DESIGN).odb flow/early_ir.tcl signoff/$(DESIGN).toml signoff/$(DESIGN).limits.toml
+	$(OPENROAD) flow/early_ir.tcl > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
+	mv $@.new $@
+
+early-ir: $(BUILD)/pdn/early_ir.log
 
 floorplan: $(BUILD)/pdn/$(DESIGN).odb
 

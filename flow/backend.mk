@@ -3,7 +3,7 @@
 # ==============================================================
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-BACKEND_TCL  := flow/corners.tcl
+BACKEND_TCL  := flow/corners.tcl flow/clock_gate_views.sh
 
 .PHONY: cts route eco final
 
@@ -11,7 +11,7 @@ BACKEND_TCL  := flow/corners.tcl
 # Clock trees
 # ==============================================================
 
-$(BUILD)/cts/inputs.sha: $(BUILD)/place/$(DESIGN).odb FORCE
+$(BUILD)/cts/inputs.sha: $(BUILD)/place/$(DESIGN).odb $(VIEWS) FORCE
 	$(call stamp,$< $(BACKEND_TCL) flow/cts.tcl $(SDC))
 
 $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha

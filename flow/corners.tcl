@@ -13,16 +13,19 @@ set_thread_count 8
 # ==============================================================
 
 # The SRAMs have one typical view, which serves both corners under the
-# 10% derate of the SDC.
+# 10% derate of the SDC. The sequential views come from
+# flow/clock_gate_views.sh, which keeps the clock gates' rising arc under
+# case analysis.
 source $platform/liberty_suppressions.tcl
+set seq_views build/lib
 define_corners slow fast
 foreach {corner process} {slow SS fast FF} {
     foreach vt {LVT RVT SLVT} {
         foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
-                       OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
-                       SEQ_%s_%s_nldm_220123.lib} {
+                       OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz} {
             read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_[format $group $vt $process]
         }
+        read_liberty -corner $corner $seq_views/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
     }
     foreach macro $macros {
         read_liberty -corner $corner $platform/lib/NLDM/$macro.lib

@@ -13,12 +13,15 @@ set_thread_count 8
 # ==============================================================
 
 source $platform/liberty_suppressions.tcl
+# The sequential views come from flow/clock_gate_views.sh, which keeps
+# the clock gates' rising arc under case analysis.
+set seq_views build/lib
 foreach vt {LVT RVT SLVT} {
     foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz
-                   OA_%s_SS_nldm_211120.lib.gz SIMPLE_%s_SS_nldm_211120.lib.gz
-                   SEQ_%s_SS_nldm_220123.lib} {
+                   OA_%s_SS_nldm_211120.lib.gz SIMPLE_%s_SS_nldm_211120.lib.gz} {
         read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $group $vt]
     }
+    read_liberty $seq_views/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
 foreach macro $macros {
     read_liberty $platform/lib/NLDM/$macro.lib
