@@ -119,43 +119,157 @@ reason = "test_mode bypasses the reset synchronizers, and the tester holds every
 # Power and IR drop
 # ==============================================================
 
-# Feed points on the M9 straps under each bump's 25 x 25 um pad, three
-# per pad, at the bump sites of the block specification, section 9.2.
+# Feed points on the M9 straps under each bump's 25 x 25 um pad, at the
+# bump sites of the block specification, section 9.2. Each strap of the
+# pad's net that lies within the pad gets three points, 10 um apart along
+# it, since the pad joins the strap over its whole width. The sources
+# below are written by scripts/feed_points.py.
 # The SRAM powers come from the limits, which take the requirements'
 # assumed figures, so IR drop is an estimate.
 [power]
 mode = "func"
 sources.VDD = [
-    ["M9", 29.16, 22.36],
-    ["M9", 39.16, 22.36],
-    ["M9", 49.16, 22.36],
-    ["M9", 129.16, 22.36],
-    ["M9", 139.16, 22.36],
-    ["M9", 149.16, 22.36],
-    ["M9", 79.16, 72.36],
-    ["M9", 89.16, 72.36],
-    ["M9", 99.16, 72.36],
-    ["M9", 179.16, 72.36],
-    ["M9", 189.16, 72.36],
-    ["M9", 199.16, 72.36],
-    ["M9", 29.16, 122.36],
-    ["M9", 39.16, 122.36],
-    ["M9", 49.16, 122.36],
-    ["M9", 129.16, 122.36],
-    ["M9", 139.16, 122.36],
-    ["M9", 149.16, 122.36],
+    ["M9", 30.16, 12.36],
+    ["M9", 30.16, 22.36],
+    ["M9", 30.16, 32.36],
+    ["M9", 36.16, 12.36],
+    ["M9", 36.16, 22.36],
+    ["M9", 36.16, 32.36],
+    ["M9", 42.16, 12.36],
+    ["M9", 42.16, 22.36],
+    ["M9", 42.16, 32.36],
+    ["M9", 48.16, 12.36],
+    ["M9", 48.16, 22.36],
+    ["M9", 48.16, 32.36],
+    ["M9", 132.16, 12.36],
+    ["M9", 132.16, 22.36],
+    ["M9", 132.16, 32.36],
+    ["M9", 138.16, 12.36],
+    ["M9", 138.16, 22.36],
+    ["M9", 138.16, 32.36],
+    ["M9", 144.16, 12.36],
+    ["M9", 144.16, 22.36],
+    ["M9", 144.16, 32.36],
+    ["M9", 150.16, 12.36],
+    ["M9", 150.16, 22.36],
+    ["M9", 150.16, 32.36],
+    ["M9", 84.16, 62.36],
+    ["M9", 84.16, 72.36],
+    ["M9", 84.16, 82.36],
+    ["M9", 90.16, 62.36],
+    ["M9", 90.16, 72.36],
+    ["M9", 90.16, 82.36],
+    ["M9", 96.16, 62.36],
+    ["M9", 96.16, 72.36],
+    ["M9", 96.16, 82.36],
+    ["M9", 180.16, 62.36],
+    ["M9", 180.16, 72.36],
+    ["M9", 180.16, 82.36],
+    ["M9", 186.16, 62.36],
+    ["M9", 186.16, 72.36],
+    ["M9", 186.16, 82.36],
+    ["M9", 192.16, 62.36],
+    ["M9", 192.16, 72.36],
+    ["M9", 192.16, 82.36],
+    ["M9", 198.16, 62.36],
+    ["M9", 198.16, 72.36],
+    ["M9", 198.16, 82.36],
+    ["M9", 30.16, 112.36],
+    ["M9", 30.16, 122.36],
+    ["M9", 30.16, 132.36],
+    ["M9", 36.16, 112.36],
+    ["M9", 36.16, 122.36],
+    ["M9", 36.16, 132.36],
+    ["M9", 42.16, 112.36],
+    ["M9", 42.16, 122.36],
+    ["M9", 42.16, 132.36],
+    ["M9", 48.16, 112.36],
+    ["M9", 48.16, 122.36],
+    ["M9", 48.16, 132.36],
+    ["M9", 132.16, 112.36],
+    ["M9", 132.16, 122.36],
+    ["M9", 132.16, 132.36],
+    ["M9", 138.16, 112.36],
+    ["M9", 138.16, 122.36],
+    ["M9", 138.16, 132.36],
+    ["M9", 144.16, 112.36],
+    ["M9", 144.16, 122.36],
+    ["M9", 144.16, 132.36],
+    ["M9", 150.16, 112.36],
+    ["M9", 150.16, 122.36],
+    ["M9", 150.16, 132.36],
 ]
 sources.VSS = [
-    ["M9", 84.16, 22.36],
-    ["M9", 94.16, 22.36],
-    ["M9", 184.16, 22.36],
-    ["M9", 194.16, 22.36],
-    ["M9", 34.16, 72.36],
-    ["M9", 44.16, 72.36],
-    ["M9", 134.16, 72.36],
-    ["M9", 144.16, 72.36],
-    ["M9", 84.16, 122.36],
-    ["M9", 94.16, 122.36],
-    ["M9", 184.16, 122.36],
-    ["M9", 194.16, 122.36],
+    ["M9", 81.16, 12.36],
+    ["M9", 81.16, 22.36],
+    ["M9", 81.16, 32.36],
+    ["M9", 87.16, 12.36],
+    ["M9", 87.16, 22.36],
+    ["M9", 87.16, 32.36],
+    ["M9", 93.16, 12.36],
+    ["M9", 93.16, 22.36],
+    ["M9", 93.16, 32.36],
+    ["M9", 99.16, 12.36],
+    ["M9", 99.16, 22.36],
+    ["M9", 99.16, 32.36],
+    ["M9", 183.16, 12.36],
+    ["M9", 183.16, 22.36],
+    ["M9", 183.16, 32.36],
+    ["M9", 189.16, 12.36],
+    ["M9", 189.16, 22.36],
+    ["M9", 189.16, 32.36],
+    ["M9", 195.16, 12.36],
+    ["M9", 195.16, 22.36],
+    ["M9", 195.16, 32.36],
+    ["M9", 201.16, 12.36],
+    ["M9", 201.16, 22.36],
+    ["M9", 201.16, 32.36],
+    ["M9", 33.16, 62.36],
+    ["M9", 33.16, 72.36],
+    ["M9", 33.16, 82.36],
+    ["M9", 39.16, 62.36],
+    ["M9", 39.16, 72.36],
+    ["M9", 39.16, 82.36],
+    ["M9", 45.16, 62.36],
+    ["M9", 45.16, 72.36],
+    ["M9", 45.16, 82.36],
+    ["M9", 51.16, 62.36],
+    ["M9", 51.16, 72.36],
+    ["M9", 51.16, 82.36],
+    ["M9", 129.16, 62.36],
+    ["M9", 129.16, 72.36],
+    ["M9", 129.16, 82.36],
+    ["M9", 135.16, 62.36],
+    ["M9", 135.16, 72.36],
+    ["M9", 135.16, 82.36],
+    ["M9", 141.16, 62.36],
+    ["M9", 141.16, 72.36],
+    ["M9", 141.16, 82.36],
+    ["M9", 147.16, 62.36],
+    ["M9", 147.16, 72.36],
+    ["M9", 147.16, 82.36],
+    ["M9", 81.16, 112.36],
+    ["M9", 81.16, 122.36],
+    ["M9", 81.16, 132.36],
+    ["M9", 87.16, 112.36],
+    ["M9", 87.16, 122.36],
+    ["M9", 87.16, 132.36],
+    ["M9", 93.16, 112.36],
+    ["M9", 93.16, 122.36],
+    ["M9", 93.16, 132.36],
+    ["M9", 99.16, 112.36],
+    ["M9", 99.16, 122.36],
+    ["M9", 99.16, 132.36],
+    ["M9", 183.16, 112.36],
+    ["M9", 183.16, 122.36],
+    ["M9", 183.16, 132.36],
+    ["M9", 189.16, 112.36],
+    ["M9", 189.16, 122.36],
+    ["M9", 189.16, 132.36],
+    ["M9", 195.16, 112.36],
+    ["M9", 195.16, 122.36],
+    ["M9", 195.16, 132.36],
+    ["M9", 201.16, 112.36],
+    ["M9", 201.16, 122.36],
+    ["M9", 201.16, 132.36],
 ]
