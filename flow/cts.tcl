@@ -37,31 +37,32 @@ puts "Macro clock pins taken off core_clk: [llength $macro_clock_pins]"
 # Core clock gate and multiplexer
 # ==============================================================
 
-# The OCC gate and the clock multiplexer drive the whole core tree. They
-# are moved together to the centre of its registers, so that neither
-# drives a long unbuffered wire, which put 330 ps of slew on the gate.
-set sum_x 0.0
-set sum_y 0.0
-set sinks 0
-foreach iterm [[$block findNet core_clk] getITerms] {
-    if {![$iterm isInputSignal]} continue
-    lassign [[$iterm getInst] getLocation] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-    incr sinks
-}
-set centre_x [expr {round($sum_x / $sinks)}]
-set centre_y [expr {round($sum_y / $sinks)}]
-set offset   0
+# The OCC gate and the clock multiplexer stand at the clk pin, so that the
+# pin drives no long wire and the tree builder buffers the trunk from the
+# multiplexer to the registers. Placed at the registers' centre, they
+# drove 140 um of unbuffered clk wire and 30 um between each other, which
+# put 276 ps of the 583 ps core insertion ahead of the tree. They are also
+# sized up from the RTL's x1 cells, and held in place for the later steps.
+set clock_pin [lindex [[$block findBTerm clk] getBPins] 0]
+set root_x    [[$clock_pin getBBox] xMin]
+set root_y    [expr {[[$block getCoreArea] yMin] + [[[lindex [$block getRows] 0] getSite] getHeight]}]
+replace_cell [get_cells u_clkgate.u_icg] ICGx2_ASAP7_75t_L
+replace_cell [get_cells u_clkmux.u_mux]  AO22x2_ASAP7_75t_L
+set offset 0
 foreach name {u_clkgate.u_icg u_clkmux.u_mux u_clkmux.u_select_inv} {
     set inst [$block findInst $name]
-    $inst setLocation [expr {$centre_x + $offset}] $centre_y
+    $inst setLocation [expr {$root_x + $offset}] $root_y
     $inst setPlacementStatus PLACED
     set offset [expr {$offset + [[$inst getMaster] getWidth]}]
 }
-puts [format "Core clock gate and multiplexer at %.1f %.1f um" \
-    [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}]]
 detailed_placement
+foreach name {u_clkgate.u_icg u_clkmux.u_mux u_clkmux.u_select_inv} {
+    set inst [$block findInst $name]
+    $inst setPlacementStatus FIRM
+    lassign [$inst getLocation] x y
+    puts [format "%-24s %-20s at %.2f %.2f um" $name [[$inst getMaster] getName] \
+        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
 
 # ==============================================================
 # Trees
@@ -73,10 +74,15 @@ set_wire_rc -clock -layer M5
 set clock_buffer BUFx12_ASAP7_75t_L
 
 repair_clock_inverters
+# Leaf clusters of at most 30 sinks within 40 um: the default clusters
+# gave 2,019 clock buffers and a later mean arrival in a trial on this
+# placement (run 17 in the run record).
 clock_tree_synthesis \
     -root_buf             $clock_buffer \
     -buf_list             $clock_buffer \
     -sink_clustering_enable \
+    -sink_clustering_size 30 \
+    -sink_clustering_max_diameter 40 \
     -balance_levels \
     -repair_clock_nets
 
@@ -164,6 +170,127 @@ proc hang_clock_pin {iterm target taps} {
 }
 
 # ==============================================================
+# Wide branches
+# ==============================================================
+
+# The tree builder leaves a few branch buffers driving leaves spread over
+# 70 to 120 um, with 70 to 100 ps of slew at their output, and those
+# branches arrive 40 ps after the rest. Each such buffer is split in two
+# along the longer side of its sinks, and each half is driven from the
+# centre of its own sinks.
+proc split_branch {inst} {
+    global block dbu
+    set output [[$inst findITerm Y] getNet]
+    set input  [[$inst findITerm A] getNet]
+    set sinks  {}
+    foreach iterm [$output getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        lappend sinks [list $iterm $x $y]
+    }
+    if {[llength $sinks] < 2} { return 0 }
+    set xs [lmap sink $sinks { lindex $sink 1 }]
+    set ys [lmap sink $sinks { lindex $sink 2 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sinks [lsort -integer -index $axis $sinks]
+    set half  [expr {[llength $sinks] / 2}]
+
+    set name   [$inst getName]_split[incr ::split_count]
+    set clone  [odb::dbInst_create $block [$inst getMaster] $name]
+    set net    [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$clone findITerm A] connect $input
+    [$clone findITerm Y] connect $net
+    foreach sink [lrange $sinks $half end] { [lindex $sink 0] disconnect; [lindex $sink 0] connect $net }
+
+    foreach {buffer group} [list $inst [lrange $sinks 0 $half-1] $clone [lrange $sinks $half end]] {
+        set x [expr {round([tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / double([llength $group]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap sink $group { lindex $sink 2 }]] / double([llength $group]))}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+    }
+    return 1
+}
+
+set slew_limit  40.0
+set split_count 0
+for {set round 1} {$round <= 3} {incr round} {
+    set wide {}
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf* [$inst getName]]} continue
+        set slew [get_property [get_pins [$inst getName]/Y] slew_max_rise]
+        if {$slew > $slew_limit} { lappend wide [list $inst $slew] }
+    }
+    puts "Round $round: [llength $wide] clock buffers over $slew_limit ps of slew"
+    if {[llength $wide] == 0} break
+    foreach item $wide {
+        lassign $item inst slew
+        puts [format "  split %-36s %5.1f ps" [$inst getName] $slew]
+        split_branch $inst
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# ==============================================================
+# Gated branches against the free-running tree
+# ==============================================================
+
+# Registers found by walking each gate's tree through its buffers
+proc gated_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set output [$inst findITerm Y]
+        if {[string match BUF* [[$inst getMaster] getName]] && $output ne "NULL"} {
+            # The tree builder's dummy loads drive nothing
+            if {[$output getNet] ne "NULL"} { lappend sinks {*}[gated_sinks [$output getNet]] }
+        } else {
+            lappend sinks [$inst getName]/[[$iterm getMTerm] getName]
+        }
+    }
+    return $sinks
+}
+
+proc gate_mean {inst corner} {
+    set sum   0.0
+    set count 0
+    foreach pin [gated_sinks [[$inst findITerm GCLK] getNet]] {
+        set latency [latency_at $pin $corner]
+        if {$latency eq ""} continue
+        set sum [expr {$sum + $latency}]
+        incr count
+    }
+    return [expr {$count ? $sum / $count : ""}]
+}
+
+# The tree builder balances the branches behind the data clock gates
+# coarsely, and those of the reload buffer arrived 25 to 50 ps early. Each
+# gate whose registers arrive more than 12 ps before the tree's mean gets
+# a buffer ahead of its clock pin for every 22 ps, the delay of one
+# BUFx12 on a short wire.
+set mean_slow [mean_latency slow]
+set delayed 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [$inst getName] eq "u_clkgate.u_icg"} continue
+    set gate [gate_mean $inst slow]
+    if {$gate eq ""} continue
+    set count [expr {int(round(($mean_slow - $gate) / 22.0))}]
+    puts [format "Gate %-18s mean %6.1f ps, %+6.1f ps from the tree, %d buffers" \
+        [$inst getName] $gate [expr {$gate - $mean_slow}] [expr {max($count, 0)}]]
+    for {set index 0} {$index < $count && $mean_slow - $gate > 12.0} {incr index} {
+        insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins [$inst getName]/CLK] \
+            -buffer_name clkdelay_[incr delayed] -net_name clkdelay_net
+    }
+}
+if {$delayed} {
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# ==============================================================
 # SRAM clocks ahead of the registers
 # ==============================================================
 
@@ -174,12 +301,18 @@ set mean_slow  [mean_latency slow]
 puts [format "Core tree mean latency %.1f ps (slow), %.1f ps (fast)" $mean_slow [mean_latency fast]]
 set taps       [tree_taps]
 foreach iterm $macro_clock_pins {
-    lassign [hang_clock_pin $iterm [expr {$mean_slow - $macro_advance}] $taps] net latency
-    puts [format "Macro clock %-48s on %-28s tap %.1f ps" \
-        [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [$net getName] $latency]
+    hang_clock_pin $iterm [expr {$mean_slow - $macro_advance}] $taps
 }
 detailed_placement
 estimate_parasitics -placement
+proc macro_latency {iterm} {
+    get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise
+}
+foreach iterm $macro_clock_pins {
+    puts [format "Macro clock %-48s on %-36s %.1f ps ahead" \
+        [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [[$iterm getNet] getName] \
+        [expr {$mean_slow - [macro_latency $iterm]}]]
+}
 write_db build/cts/tree.odb
 
 # ==============================================================
@@ -242,37 +375,14 @@ if {[llength $misses]} {
 # Gated branches
 # ==============================================================
 
-# Mean latency of the registers behind each clock gate, against the tree
 set mean_slow [mean_latency slow]
 puts [format "Core tree mean latency %.1f ps (slow), %.1f ps (fast)" $mean_slow [mean_latency fast]]
-# Registers found by walking each gate's tree through its buffers
-proc gated_sinks {net} {
-    set sinks {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set output [$inst findITerm Y]
-        if {[string match BUF* [[$inst getMaster] getName]] && $output ne "NULL"} {
-            lappend sinks {*}[gated_sinks [$output getNet]]
-        } else {
-            lappend sinks [$inst getName]/[[$iterm getMTerm] getName]
-        }
-    }
-    return $sinks
-}
-
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
-    set sum   0.0
-    set count 0
-    foreach pin [gated_sinks [[$inst findITerm GCLK] getNet]] {
-        set latency [latency_at $pin slow]
-        if {$latency eq ""} continue
-        set sum [expr {$sum + $latency}]
-        incr count
-    }
-    if {$count} {
-        puts [format "Gate %-18s %4d sinks, mean %6.1f ps" [$inst getName] $count [expr {$sum / $count}]]
+    set gate [gate_mean $inst slow]
+    if {$gate ne ""} {
+        puts [format "Gate %-18s %4d sinks, mean %6.1f ps" [$inst getName] \
+            [llength [gated_sinks [[$inst findITerm GCLK] getNet]]] $gate]
     }
 }
 
