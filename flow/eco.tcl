@@ -5,7 +5,7 @@
 # in a session of its own. The repair then, on the routed database:
 #   - puts a buffer between each input port and the logic it meets;
 #   - puts hold cells ahead of each endpoint that misses hold in a mode,
-#     enough for its deficit at both corners;
+#     until its own timing shows the deficit covered at both corners;
 #   - repairs slew, capacitance and setup in the flow's view.
 # Only new and resized cells move, and only the nets they touch are routed
 # again. With nothing to repair the database passes through unchanged.
@@ -183,26 +183,33 @@ foreach bterm $bare_ports {
     incr count
 }
 
-# Hold cells. An HB4xp67 gives at least 50 ps at SS and 28 ps at FF with
-# the early derate, and each endpoint gets enough for both corners and a
-# margin of 10 and 6 ps.
-set hold_cell  HB4xp67_ASAP7_75t_L
-set hold_delay {slow 50.0 fast 28.0}
+# Hold cells. Each endpoint takes HB4xp67 cells one at a time until the
+# hold slack that this session reads at the endpoint has grown by its
+# deficit in the mode timing, plus a margin, at both corners. The mode
+# timing and this session read the same parasitics, so the added delay is
+# the one that the mode sessions will see.
+set hold_cell   HB4xp67_ASAP7_75t_L
 set hold_margin {slow 10.0 fast 6.0}
-set endpoints {}
+set hold_limit  16
+set needs {}
 dict for {key deficit} $deficits {
     lassign [split $key ,] endpoint corner
-    set cells [expr {int(ceil(($deficit + [dict get $hold_margin $corner]) / [dict get $hold_delay $corner]))}]
-    if {![dict exists $endpoints $endpoint] || [dict get $endpoints $endpoint] < $cells} {
-        dict set endpoints $endpoint $cells
-    }
+    dict set needs $endpoint $corner [expr {$deficit + [dict get $hold_margin $corner]}]
 }
+
+proc hold_slack {target corner} {
+    set ends [find_timing_paths -to $target -path_delay min -corner $corner -group_path_count 1]
+    if {[llength $ends] == 0} { return "" }
+    return [get_property [lindex $ends 0] slack]
+}
+
 set count 0
-dict for {endpoint cells} $endpoints {
+dict for {endpoint need} $needs {
     set bterm [$block findBTerm $endpoint]
     if {$bterm eq "NULL"} {
         set pin [sta::find_pin $endpoint]
         if {$pin eq "NULL" || $pin eq ""} { utl::error FLW 41 "no pin or port $endpoint" }
+        set target $pin
     } else {
         # An output port: the cells go ahead of its buffer
         set pin ""
@@ -212,12 +219,45 @@ dict for {endpoint cells} $endpoints {
             }
         }
         if {$pin eq ""} { utl::error FLW 42 "output $endpoint has no driver with an input A" }
+        set target [get_ports $endpoint]
     }
-    for {set index 0} {$index < $cells} {incr index} {
+    set start {}
+    dict for {corner amount} $need {
+        set slack [hold_slack $target $corner]
+        if {$slack ne ""} { dict set start $corner $slack }
+    }
+
+    # An endpoint that this session does not time gets the cells that
+    # the kit's slowest-case HB4xp67 delays call for (50 ps at SS and
+    # 28 ps at FF), and is listed.
+    if {[dict size $start] < [dict size $need]} {
+        set cells 0
+        dict for {corner amount} $need {
+            set cells [expr {max($cells, int(ceil($amount / [dict get {slow 50.0 fast 28.0} $corner])))}]
+        }
+        for {set index 0} {$index < $cells} {incr index} {
+            insert_buffer -buffer_cell $hold_cell -load_pins $pin -buffer_name eco_hold_$count
+            incr count
+        }
+        puts [format "ECO: %2d hold cells ahead of %s, from fixed delays: no hold path in this session" $cells $endpoint]
+        continue
+    }
+    set cells 0
+    set short [dict keys $need]
+    while {[llength $short] && $cells < $hold_limit} {
         insert_buffer -buffer_cell $hold_cell -load_pins $pin -buffer_name eco_hold_$count
         incr count
+        incr cells
+        set short {}
+        dict for {corner amount} $need {
+            if {[hold_slack $target $corner] - [dict get $start $corner] < $amount} { lappend short $corner }
+        }
     }
-    puts [format "ECO: %2d hold cells ahead of %s" $cells $endpoint]
+    set added [lmap corner [dict keys $need] {
+        format "%s %+.1f of %.1f ps" $corner [expr {[hold_slack $target $corner] - [dict get $start $corner]}] [dict get $need $corner]
+    }]
+    puts [format "ECO: %2d hold cells ahead of %s (%s)" $cells $endpoint [join $added ", "]]
+    if {[llength $short]} { puts "ECO: $endpoint is still short at [join $short { and }] after $hold_limit cells" }
 }
 
 repair_design -slew_margin 5 -cap_margin 5
