@@ -92,9 +92,23 @@ proc summarize {name} {
     return [list $total $deficits]
 }
 
+# Worst slack of every mode, corner and check in the flow's own timing
+proc print_worst {name} {
+    global modes
+    foreach mode $modes {
+        set file [open build/eco/${name}_${mode}_worst.txt]
+        while {[gets $file line] >= 0} {
+            lassign $line corner check slack
+            puts [format "%-7s worst: %-8s %-5s %-5s %8.1f ps" $name $mode $corner $check $slack]
+        }
+        close $file
+    }
+}
+
 extract build/route/$design.odb before
 time_modes build/route/$design.odb before
 lassign [summarize before] before_total deficits
+print_worst before
 
 # ==============================================================
 # Session
@@ -326,3 +340,5 @@ puts "ECO: router markers after the last pass: $markers"
 extract build/eco/$design.odb after
 time_modes build/eco/$design.odb after
 summarize after
+
+print_worst after

@@ -31,3 +31,12 @@ foreach corner {slow fast} {
     }
 }
 report_check_types -max_slew -max_capacitance -violators > $::env(STA_OUT)_electrical.txt
+
+# Worst slack of each corner and check, in ps, for the run record
+set worst [open $::env(STA_OUT)_worst.txt w]
+foreach corner {slow fast} {
+    foreach {check path} {setup max hold min} {
+        puts $worst [format "%s %s %.1f" $corner $check [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $corner] $path]}]]
+    }
+}
+close $worst

@@ -26,7 +26,7 @@ MACRO_MODELS  := tb/models/ru_macro_fault_pkg.sv tb/models/fakeram7_64x256.v \
 BENCH         := model/ru_ref_model.sv tb/didgeridoo_ru_tb.sv
 
 .PHONY: checks checks-cases scan-shift chain-balance reset-x slvt-share core-shape clock-trees bist \
-        shift-exception
+        shift-exception shift-hops
 
 checks: $(VIEWS) scan-shift chain-balance reset-x slvt-share core-shape clock-trees bist shift-exception
 
@@ -123,6 +123,18 @@ clock-trees:
 
 shift-exception:
 	$(call report,shift_exception,CHECK_DESIGN=$(CHECK_DB) $(OPENROAD) scripts/shift_exception.tcl)
+
+# ==============================================================
+# Shift hold at branch changes, a report for the run record
+# ==============================================================
+
+# Needs the final parasitics: make shift-hops CHECK_SPEF=build/eco/after.spef
+shift-hops: $(VIEWS)
+	@mkdir -p $(CHECKS)
+	CHECK_DESIGN=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_CHAINS=$(CHECK_CHAINS) \
+	    $(OPENROAD) scripts/shift_hops.tcl > $(CHECKS)/shift_hops.log 2>&1
+	grep -v '^\[' $(CHECKS)/shift_hops.log | grep -E '^(chain|[0-9]+ |[0-9]+ hops)' > $(CHECKS)/shift_hops.txt
+	tail -1 $(CHECKS)/shift_hops.txt
 
 # ==============================================================
 # BIST on the netlist
