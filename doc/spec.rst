@@ -617,8 +617,9 @@ integration notes, section 2.
 
 The grid has rails on M1 and M2 along the rows, and straps on M5, M6
 and M7 over the core. The M5 straps also cross the macros to reach
-their M4 supply pins. M8 and M9 carry only power, in straps under the
-bumps, and the feed points lie on M9.
+their M4 supply pins. M8 and M9 carry only power, in straps 2.0 um wide
+at 6 um pitch, so that each rail has a third of both layers to spread a
+bump's current. The feed points lie on M9.
 
 9.2 Bumps
 ---------
@@ -642,7 +643,7 @@ y \\ x      37.75    87.75    137.75   187.75
 The pad footprint of a bump is taken as 25 x 25 um, centred on its
 site. Each footprint is crossed by M9 straps of both nets, and the
 feed points of the analysis lie on the straps of the net of the pad
-within the footprint. The staging macros, the densest sources, are
+within the footprint, three on each strap, 10 um apart along it. The staging macros, the densest sources, are
 spread so that each is nearest a different VDD bump.
 
 9.3 Power and IR budget
@@ -673,17 +674,31 @@ to the cells it feeds under about 1.5 ohm. The grid is checked for IR
 at the floorplan, before placement is judged. IR results rest on the
 stated SRAM powers and are estimates.
 
-The sign-off run on the routed block (run 14 in the runs folder) gives
-94.7 mW at TT on the workload run, far over the estimate above. Of it,
-68.6 mW is macro power: the sign-off command adds the stated SRAM
-powers (30 mW) to each macro's own Liberty power (38.5 mW over the 12
-macros), so the SRAMs count about twice what the requirements assume.
-The logic, with 80,007 cells against the planned 47,300, draws about
-26 mW. At that power the static drop is 5.48% on VDD and 4.84% on VSS,
-against the 3% limit: the drop map rises from about 2.5% at the feed
-points to 3 to 4% over most of the south-east quarter, and to 5.5% where
-each staging macro's current enters the grid. This limit is not met
-(see the README of the repository).
+The sign-off analysis takes each cell's power from its Liberty view at
+TT and 0.7 V, with the activity of the workload run on the final
+netlist, and adds the limits' macro power to each macro's own Liberty
+power. The kit's SRAM views already draw about 2.29 mW for each clock
+pin at 1.176 ns, so only the 64x256 gets an addition, of 1.75 mW, which
+brings it to the 4.0 mW above. The 64x21 and the two-port macros then
+count more than their assumed figures, so the drop errs high. The table
+below gives the model as measured on the routed block of run 13 (run 16
+in the runs folder). These figures are estimates.
+
+=========================  =====  ==============  ===========
+Source                     Count  Each (mW)       Total (mW)
+=========================  =====  ==============  ===========
+fakeram7_64x256            4      2.50 + 1.75     17.05
+fakeram7_64x21             4      2.43            9.71
+fakeregfile_64x64          4      4.72            18.86
+Registers                  10253                  9.94
+Clock tree and gates       2024                   9.30
+Other logic                                       6.81
+Block                                             71.67
+=========================  =====  ==============  ===========
+
+The early analysis at the floorplan uses the same views, feed points and
+macro additions, with the workload run's mean toggle rates (0.071 at cell
+outputs, 0.052 at register outputs) in place of its per-net activity.
 
 10. Clock trees
 ===============
