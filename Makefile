@@ -151,9 +151,9 @@ ci:
 
 # The stages themselves are in flow/backend.mk. The whole sign-off run
 # reads the final views, then the own checks run on the same views.
-signoff: final
+signoff: final early-ir
 	$(SIGNOFF) --out $(BUILD)/signoff/full
-	$(MAKE) --no-print-directory -k checks CHECK_SPEF=$(BUILD)/final/$(DESIGN).spef
+	$(MAKE) --no-print-directory -k checks shift-hops CHECK_SPEF=$(BUILD)/final/$(DESIGN).spef
 
 # ==============================================================
 # README picture
