@@ -172,6 +172,8 @@ checks-cases: $(CHECKS)/cells.v
 	    CHECK_FAULT=tests/cases/core_shape_narrow.tcl $(OPENROAD) scripts/core_shape.tcl)
 	$(call refuse,tests/cases/clock_trees_loaded_leaf.tcl,CHECK_DESIGN=$(CHECK_DB) CHECK_SDC=$(CHECK_SDC) \
 	    CHECK_SPEF=$(CHECK_SPEF) CHECK_FAULT=tests/cases/clock_trees_loaded_leaf.tcl $(OPENROAD) scripts/clock_trees.tcl)
+	$(call refuse,tests/cases/clock_trees_loaded_apb_leaf.tcl,CHECK_DESIGN=$(CHECK_DB) CHECK_SDC=$(CHECK_SDC) \
+	    CHECK_SPEF=$(CHECK_SPEF) CHECK_FAULT=tests/cases/clock_trees_loaded_apb_leaf.tcl $(OPENROAD) scripts/clock_trees.tcl)
 	$(call refuse,tests/cases/shift_exception_free_se.tcl,CHECK_DESIGN=$(CHECK_DB) \
 	    CHECK_FAULT=tests/cases/shift_exception_free_se.tcl $(OPENROAD) scripts/shift_exception.tcl)
 	$(call bist_sim,$(CHECK_NETLIST),$(STUCK_MODELS),$(CHECKS)/cases/bist,+max_fails=1000000)
