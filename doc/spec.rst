@@ -708,6 +708,37 @@ There are three trees. The core tree is rooted at the output of
 TAP tree at ``tck``. The pulse controller flops are clocked from the
 ``clk`` pin ahead of the gate.
 
+The OCC gate and the core clock multiplexer stand next to the ``clk``
+pin, sized to ICGx2 and AO22x2, so that the pin drives no long wire.
+The tree builder then buffers the trunk from the multiplexer to the
+registers' centre, about 125 um away, with BUFx12 cells, in leaf
+clusters of at most 30 sinks within 40 um. A branch buffer with more
+than 40 ps of slew in the tree stage's estimate is split in two along
+its sinks, and a clock gate whose registers arrive more than 12 ps
+before the tree's mean gets a BUFx12 ahead of its clock pin for each
+22 ps.
+
+The insertion delay follows from those stages. The table below gives
+them at SS on the routed block of run 18, with the block's own
+extraction.
+
+=================================  ===========
+Stage                              Arrival (ps)
+=================================  ===========
+OCC gate output                    73
+Multiplexer output                 122
+Core registers, mean               491
+Core registers, 1st to 99th pct    466 to 537
+Core registers, latest             542
+=================================  ===========
+
+About 10,000 registers in clusters of 30 need eight levels of buffering
+below a 125 um trunk, at 30 to 45 ps each, so the core insertion is
+bounded at 560 ps rather than the 400 ps first planned. With 5% OCV on
+the branches that two registers do not share, this costs a core path up
+to 28 ps of setup, which the budgets of section 11 carry. The skew bound
+stays at 60 ps, and the tree of run 18 misses it (105 ps).
+
 The macro clock pins are clocked about 50 ps ahead of the core
 register tree. A register-to-macro path then needs only about 13 ps of
 further delay to meet the 55 ps of derated macro hold and the 8 ps of

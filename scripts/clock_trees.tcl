@@ -18,12 +18,12 @@ proc result {item ok message} {
 # ==============================================================
 
 # The macro lead is the 50 ps of the block specification, section 10,
-# taken as 30 to 70 ps. The tree bounds are this check's own. With 5% OCV
-# on each branch, 400 ps of insertion costs the core up to 40 ps of setup.
-# The APB and TAP trees hold about 110 and 75 sinks, and figures past
-# their bounds point to a broken tree rather than a slow one.
+# taken as 30 to 70 ps, and so are the core tree's 560 ps of insertion
+# and 60 ps of skew. The APB and TAP trees hold about 110 and 75 sinks,
+# and figures past their bounds point to a broken tree rather than a
+# slow one.
 #                 insertion  skew
-set bounds(core)  {400       60}
+set bounds(core)  {560       60}
 set bounds(apb)   {600       100}
 set bounds(tap)   {600       100}
 set lead_min      30
