@@ -27,13 +27,18 @@ proc extract {database name} {
     exec openroad -no_init -exit -threads 8 flow/extract.tcl >& build/eco/extract_$name.log
 }
 
+# Endpoints within this many ps of a hold miss are listed and repaired
+# too: the repair's own routing moved one endpoint of run 18 from
+# +0.1 ps to -0.2 ps at FF.
+set hold_guard 2.0
+
 # Endpoint lists of every mode, one session a mode, side by side
 proc time_modes {database name} {
     global modes
     set jobs {}
     foreach mode $modes {
-        lappend jobs [format {STA_DB=%s STA_SPEF=build/eco/%s.spef STA_SDC=constraints/%s.sdc STA_OUT=build/eco/%s_%s STA_SLACK=0 openroad -no_init -exit -threads 2 flow/mode_sta.tcl > build/eco/sta_%s_%s.log 2>&1 &} \
-            $database $name $mode $name $mode $name $mode]
+        lappend jobs [format {STA_DB=%s STA_SPEF=build/eco/%s.spef STA_SDC=constraints/%s.sdc STA_OUT=build/eco/%s_%s STA_SLACK=%s openroad -no_init -exit -threads 2 flow/mode_sta.tcl > build/eco/sta_%s_%s.log 2>&1 &} \
+            $database $name $mode $name $mode $::hold_guard $name $mode]
     }
     exec sh -c "[join $jobs \n]\nwait"
     foreach mode $modes {
@@ -48,7 +53,7 @@ proc time_modes {database name} {
 }
 
 # Endpoint and slack (ps) of each line of a list that report_checks wrote
-# with -format end. A line that ends in a slack but cannot be read stops
+# with -format end, every endpoint below the guard. A line that ends in a slack but cannot be read stops
 # the stage, so no miss is dropped.
 proc read_misses {file} {
     set misses {}
@@ -58,7 +63,7 @@ proc read_misses {file} {
         if {![regexp {^(\S+)\s.*\s(-?[0-9.]+)\s+\((VIOLATED|MET)\)\s*$} $line -> endpoint slack]} {
             utl::error FLW 40 "unread line in $file: $line"
         }
-        if {$slack < 0} { lappend misses $endpoint $slack }
+        lappend misses $endpoint $slack
     }
     close $handle
     return $misses
@@ -72,11 +77,11 @@ proc summarize {name} {
     foreach mode $modes {
         foreach corner {slow fast} {
             foreach check {setup hold} {
-                set misses [read_misses build/eco/${name}_${mode}_${corner}_$check.txt]
-                set count [expr {[llength $misses] / 2}]
-                incr total $count
+                set listed [read_misses build/eco/${name}_${mode}_${corner}_$check.txt]
+                set count 0
                 set worst 0.0
-                foreach {endpoint slack} $misses {
+                foreach {endpoint slack} $listed {
+                    if {$slack < 0} { incr count }
                     set worst [expr {min($worst, $slack)}]
                     if {$check eq "hold"} {
                         set key $endpoint,$corner
@@ -85,6 +90,7 @@ proc summarize {name} {
                         }
                     }
                 }
+                incr total $count
                 puts [format "%-7s %-8s %-5s %-5s misses %5d, worst %8.1f ps" $name $mode $corner $check $count $worst]
             }
         }
@@ -149,7 +155,7 @@ set cap_count  [sta::max_capacitance_violation_count]
 puts "ECO: $before_total mode misses, [dict size $deficits] hold deficits, [llength $bare_ports] bare ports,\
       $slew_count slew and $cap_count capacitance violations"
 
-if {$before_total == 0 && ![llength $bare_ports] &&
+if {$before_total == 0 && [dict size $deficits] == 0 && ![llength $bare_ports] &&
     $slew_count == 0 && $cap_count == 0} {
     puts "ECO: nothing to repair, the routed database passes through"
     write_db build/eco/$design.odb
