@@ -86,26 +86,44 @@ clock_tree_synthesis \
     -balance_levels \
     -repair_clock_nets
 
-# A leaf whose registers lie in both channels gets its buffer at their
-# midpoint, on top of the data macros, where the legalizer finds no site.
-# Such buffers are first moved below the macro's halo.
+# A buffer at the centre of its sinks can land on a macro, where the
+# legalizer finds no site. Such a buffer goes to the nearest side of the
+# macro's halo that lies in the core. Always moving it below the macro
+# put a staging macro's leaf buffer 30 um from its 30 registers in run
+# 18, with 100 ps of slew at their clock pins.
 set halo [expr {round(2.5 * $dbu)}]
 set macro_boxes {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend macro_boxes [$inst getBBox] }
 }
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || ![regexp {^(clkbuf|clkload|delaybuf)} [$inst getName]]} continue
-    lassign [$inst getLocation] x y
-    foreach box $macro_boxes {
-        if {$x >= [$box xMin] - $halo && $x <= [$box xMax] + $halo &&
-            $y >= [$box yMin] - $halo && $y <= [$box yMax] + $halo} {
-            $inst setLocation $x [expr {[$box yMin] - $halo - [[$inst getMaster] getHeight]}]
-            puts "Moved [$inst getName] off [format %.1f [expr {$x / double($dbu)}]] [format %.1f [expr {$y / double($dbu)}]]"
+proc clear_macros {} {
+    global block dbu halo macro_boxes
+    set core [$block getCoreArea]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || ![regexp {^(clkbuf|clkload|delaybuf)} [$inst getName]]} continue
+        lassign [$inst getLocation] x y
+        set width  [[$inst getMaster] getWidth]
+        set height [[$inst getMaster] getHeight]
+        foreach box $macro_boxes {
+            if {$x + $width < [$box xMin] - $halo || $x > [$box xMax] + $halo ||
+                $y + $height < [$box yMin] - $halo || $y > [$box yMax] + $halo} continue
+            set best ""
+            foreach place [list [list [expr {[$box xMin] - $halo - $width}] $y] [list [expr {[$box xMax] + $halo}] $y] \
+                                [list $x [expr {[$box yMin] - $halo - $height}]] [list $x [expr {[$box yMax] + $halo}]]] {
+                lassign $place px py
+                if {$px < [$core xMin] || $px + $width > [$core xMax] || $py < [$core yMin] || $py + $height > [$core yMax]} continue
+                set distance [expr {abs($px - $x) + abs($py - $y)}]
+                if {$best eq "" || $distance < [lindex $best 2]} { set best [list $px $py $distance] }
+            }
+            if {$best ne ""} {
+                $inst setLocation [lindex $best 0] [lindex $best 1]
+                puts [format "Moved %s off a macro by %.1f um" [$inst getName] [expr {[lindex $best 2] / double($dbu)}]]
+            }
             break
         }
     }
 }
+clear_macros
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -229,6 +247,7 @@ for {set round 1} {$round <= 3} {incr round} {
         puts [format "  split %-36s %5.1f ps" [$inst getName] $slew]
         split_branch $inst
     }
+    clear_macros
     detailed_placement
     estimate_parasitics -placement
 }
