@@ -160,6 +160,42 @@ exist at that stage. The commit is the one whose files made the run.
      - --
      - 0 (deck)
      - SIGNOFF OPEN: ir, slack, clocks; 26 passed with record
+   * - 16
+     - power and IR of run 13, new limits and feed points
+     - cb99cf6, 87d2423
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 71.7 mW; VDD 4.00% to 2.70%, VSS 3.47% to 2.71%
+   * - 17
+     - clock tree trials on run 13's placement
+     - 8cb0894
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 587 to 2,019 clock buffers; mean 474 to 485 ps (estimate)
+   * - 18
+     - closing repair, final
+     - 1d74ba1
+     - +9.3
+     - 0
+     - -0.1
+     - 0
+     - 0 router markers
+     - 78,348 cells, 57.6%; flow view
+   * - 19
+     - whole sign-off of run 18
+     - 1d74ba1
+     - +9.3
+     - 0
+     - -0.2
+     - --
+     - 0 (deck)
+     - SIGNOFF FAIL: slack (1 endpoint), ir (stale pending rows); open: clocks
 
 Runs 05 to 07 time the flow SDC alone, with placement or global-route
 parasitics, at SS and FF, so "0 or better" is the flow's own view and
@@ -172,5 +208,7 @@ folder give cause, diagnosis and outcome: "Run 01 and 02, sizing"
 (floorplan, early IR, placement and a trial global route), "Bench and
 mutant runs" (the functional sign-off runs and the two faults that the
 reset-release checks found), "Run 05 to 07, clock tree and routing" and
-"Run 09 to 15, back end, whole sign-off and closing repair". signoff.csv holds the figures of run 14, and bist_results.txt the
-BIST run on the final netlist of run 13.
+"Run 09 to 15, back end, whole sign-off and closing repair" and "Runs 16
+to 19: closure" (IR model and grid, clock tree, correlated timing).
+signoff.csv holds the figures of run 19, and bist_results.txt the BIST
+run on the final netlist of run 18.
