@@ -902,13 +902,16 @@ of their counterexamples has a directed case in the runs above.
 The project scripts (``make checks``) cover a scan shift simulation
 through each chain of the final netlist, a four-state reset check in
 Icarus in which no control output is unknown after reset, utilization
-and aspect ratio, SLVT share, chain balance, the clock trees, and BIST
-on the routed netlist, and in CI the floorplan and scan targets of the
-placed design. Each fails on its bad case in ``tests/cases``
-(``make checks-cases``). On the final views of run 13 all pass but the
-clock-tree check, which finds the core tree's insertion (544 to 666 ps
-against 400 ps), its skew (121 ps against 60 ps) and the SRAM clock
-lead (-3 ps against 30 to 70 ps) outside the plan of section 10.
+and aspect ratio, SLVT share, chain balance, the clock trees, BIST on the
+routed netlist, and the proof of the shift hold exception (every SE pin
+of every scan flop is 1 under the shift constraints, and the scan flop's
+function ignores D when SE is 1), and in CI the floorplan and scan
+targets of the placed design. Each fails on its bad case in
+``tests/cases`` (``make checks-cases``). On the final views of run 20 all
+pass but the clock-tree check, which finds the core tree's insertion
+(425 to 575 ps against 560 ps), its skew (150 ps against 60 ps) and the
+SRAM clock lead (2 ps against 30 to 70 ps) outside the plan of section
+10.
 
 12.4 Sign-off
 -------------

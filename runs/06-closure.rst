@@ -1,9 +1,9 @@
 .. ==============================================================
-.. 06-closure.rst  Runs 16 to 19, closure of timing, IR and trees
+.. 06-closure.rst  Runs 16 to 22, closure of timing, IR and trees
 .. ==============================================================
 
 ===================================
-Runs 16 to 19: closure
+Runs 16 to 22: closure
 ===================================
 
 Run 16: power and IR on run 13 with the new limits
@@ -244,3 +244,67 @@ macro's halo, 30 um south of its 30 registers (at 30 to 50 um x, 37 to
 49 um y). Both causes are fixed in the committed scripts (closing repair
 with a 2 ps hold guard, clock buffers moved to the nearest side of a
 macro), and run 20 rebuilds from the tree stage with them.
+
+Run 20: tree stage and closing repair again
+===========================================
+
+Run 20 rebuilt the block from the tree stage, with the two fixes named
+above. The tree stage moved 16 buffers off macros by 0.2 to 2.6 um each,
+where run 18 had moved them below the macros. Global routing had no
+overflow, and detailed routing went from 33,175 markers to none in six
+passes. Before the closing repair the flow read 56 hold misses at SS and
+252 at FF, and setup +5.5 ps at SS. The repair added 498 cells, among
+them hold cells for endpoints within 2 ps of a miss, and routed again
+with no marker. Its own timing then read:
+
+=========  ======  ===============  ===============
+Mode       Corner  Setup (ps)       Hold (ps)
+=========  ======  ===============  ===============
+func       SS      +2.2             +20.8
+func       FF      +233.0           +2.4
+capture    SS      +2.2             +20.8
+capture    FF      +233.0           +2.4
+mbist      SS      +2.2             +20.8
+mbist      FF      +233.0           +2.4
+shift      SS      +503.8           +20.8
+shift      FF      +772.3           +1.8
+=========  ======  ===============  ===============
+
+The shift hop report reads chain heads at +75.9 ps (SS) and +37.8 ps
+(FF), the APB-to-core hop at +9722.4 ps, and the 1,323 gated-branch hops
+at +23.9 ps and +2.4 ps. The block has 77,767 cells (hold cells of the
+tree and routing stages 4,845, of the closing repair 471, clock tree
+605), and 142 of the 1,740 macro input pins have hold cells, 187 cells in
+all.
+
+The own checks pass as in run 18, but for the clock-tree check, which
+reads a core insertion of 425 to 575 ps (bound 560 ps), a skew of 150
+ps and an SRAM lead of +2 ps. The clock-pin slew was mended, but the
+tree's spread grew. Which branches make the 575 ps and the 425 ps was
+not read in this run.
+
+Run 21 and 22: whole sign-off of run 20
+=======================================
+
+Run 21 (``--record``) passed every item of every check. It ended
+``SIGNOFF FAIL`` only because the five rows of the pending list no
+longer had anything failing under them::
+
+    FAIL  slack        84 of 85 items passed
+            fail pending/hold/shift/FF: nothing fails under the pending row didgeridoo_ru:slack:hold/shift/FF: remove the row
+    FAIL  clocks       35 of 39 items passed
+            fail pending/slew/func/TT: nothing fails under the pending row didgeridoo_ru:clocks:slew/func/TT: remove the row
+
+Its main figures: setup +2.9 ps (func, capture and mbist at SS, from
+rld_ready), hold +2.4 ps at FF outside shift and +1.6 ps in shift, worst
+clock-pin slew 48.5 ps at TT, IR drop 1.86% (VDD) and 1.94% (VSS) at
+67.8 mW, die area 33,260 um2. The pending list was emptied, and run 22
+repeated the whole run on the same views, without ``--record``, so that
+its figures are compared with runs/signoff.csv.
+
+Run 22 ended::
+
+    SIGNOFF PASS didgeridoo_ru: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with every figure within 2% of runs/signoff.csv. The project's own
+clock-tree check still fails on the same views (run 20 above).

@@ -196,6 +196,33 @@ exist at that stage. The commit is the one whose files made the run.
      - --
      - 0 (deck)
      - SIGNOFF FAIL: slack (1 endpoint), ir (stale pending rows); open: clocks
+   * - 20
+     - tree stage to final
+     - 4fc3473
+     - +2.2
+     - 0
+     - +1.8
+     - 0
+     - 0 router markers
+     - 77,767 cells, 57.5%; flow view
+   * - 21
+     - whole sign-off of run 20
+     - 4fc3473
+     - +2.9
+     - 0
+     - +1.6
+     - --
+     - 0 (deck)
+     - every item passes; SIGNOFF FAIL on five stale pending rows
+   * - 22
+     - whole sign-off of run 20, empty pending list
+     - the commit that lands this row
+     - +2.9
+     - 0
+     - +1.6
+     - --
+     - 0 (deck)
+     - SIGNOFF PASS: 29 passed, record included
 
 Runs 05 to 07 time the flow SDC alone, with placement or global-route
 parasitics, at SS and FF, so "0 or better" is the flow's own view and
@@ -209,6 +236,6 @@ folder give cause, diagnosis and outcome: "Run 01 and 02, sizing"
 mutant runs" (the functional sign-off runs and the two faults that the
 reset-release checks found), "Run 05 to 07, clock tree and routing" and
 "Run 09 to 15, back end, whole sign-off and closing repair" and "Runs 16
-to 19: closure" (IR model and grid, clock tree, correlated timing).
-signoff.csv holds the figures of run 19, and bist_results.txt the BIST
-run on the final netlist of run 18.
+to 22: closure" (IR model and grid, clock tree, correlated timing).
+signoff.csv holds the figures of run 21, and bist_results.txt the BIST
+run on the final netlist of run 20.
