@@ -216,7 +216,7 @@ exist at that stage. The commit is the one whose files made the run.
      - every item passes; SIGNOFF FAIL on five stale pending rows
    * - 22
      - whole sign-off of run 20, empty pending list
-     - the commit that lands this row
+     - 73814f1 (empty pending list)
      - +2.9
      - 0
      - +1.6
