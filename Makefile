@@ -167,6 +167,8 @@ picture: $(PICTURE_FROM)
 
 -include flow/backend.mk
 -include scripts/checks.mk
+-include scripts/bist_faults.mk
+-include scripts/test_access.mk
 
 # ==============================================================
 # Models
