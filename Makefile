@@ -166,6 +166,7 @@ picture: $(PICTURE_FROM)
 	convert $< -resize 640x -colors 64 PNG8:doc/layout.png
 
 -include flow/backend.mk
+-include flow/views.mk
 -include scripts/checks.mk
 -include scripts/bist_faults.mk
 -include scripts/test_access.mk
