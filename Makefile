@@ -170,6 +170,7 @@ picture: $(PICTURE_FROM)
 -include scripts/checks.mk
 -include scripts/bist_faults.mk
 -include scripts/test_access.mk
+-include scripts/loc.mk
 
 # ==============================================================
 # Models
