@@ -285,53 +285,185 @@ proc gate_mean {inst corner} {
     return [expr {$count ? $sum / $count : ""}]
 }
 
-# The tree builder balances the branches behind the data clock gates
-# coarsely, and those of the reload buffer arrived 25 to 50 ps early. Each
-# gate whose registers arrive more than 12 ps before the tree's mean gets
-# a buffer ahead of its clock pin for every 22 ps, the delay of one
-# BUFx12 on a short wire.
-set mean_slow [mean_latency slow]
-set delayed 0
-foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]] || [$inst getName] eq "u_clkgate.u_icg"} continue
-    set gate [gate_mean $inst slow]
-    if {$gate eq ""} continue
-    set count [expr {int(round(($mean_slow - $gate) / 22.0))}]
-    puts [format "Gate %-18s mean %6.1f ps, %+6.1f ps from the tree, %d buffers" \
-        [$inst getName] $gate [expr {$gate - $mean_slow}] [expr {max($count, 0)}]]
-    for {set index 0} {$index < $count && $mean_slow - $gate > 12.0} {incr index} {
-        insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins [$inst getName]/CLK] \
-            -buffer_name clkdelay_[incr delayed] -net_name clkdelay_net
+# Register clock pins of each leaf net, with their late arrival at SS
+proc leaf_nets {} {
+    global block
+    set leaves {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" && ![string match *clk* [$net getName]]} continue
+        set registers {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
+                lappend registers [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            }
+        }
+        if {[llength $registers]} { lappend leaves [list $net $registers] }
     }
+    return $leaves
 }
-if {$delayed} {
+
+proc leaf_means {} {
+    set means {}
+    foreach leaf [leaf_nets] {
+        lassign $leaf net pins
+        set latencies {}
+        foreach pin $pins {
+            set latency [get_property [get_pins $pin] arrival_max_rise]
+            if {$latency ne ""} { lappend latencies $latency }
+        }
+        if {[llength $latencies]} {
+            lappend means [list $net $pins [expr {[tcl::mathop::+ {*}$latencies] / double([llength $latencies])}] $latencies]
+        }
+    }
+    return $means
+}
+
+# ==============================================================
+# Leaf balance
+# ==============================================================
+
+# Late arrivals at SS of the core registers, as the clock-tree check
+# reads them
+proc register_arrivals {} {
+    set arrivals {}
+    foreach leaf [leaf_means] {
+        lassign $leaf net pins mean values
+        # Leaves of the core tree only: the APB and TAP trees arrive near
+        # 150 ps, and the TAP's falling-edge flops half a tck period later.
+        if {$mean >= 300.0 && $mean <= 1000.0} { lappend arrivals {*}$values }
+    }
+    return [lsort -real $arrivals]
+}
+
+# Leaf nets whose registers arrive well before the latest leaves get
+# buffers between the leaf driver and the registers. The reference is the
+# 97th percentile of the register arrivals, so that a few late leaves do
+# not lift the whole tree. A first buffer gains only about 10 ps, since
+# it also unloads the leaf driver, so the leaves are measured again after
+# each round.
+set latencies [register_arrivals]
+set reference [lindex $latencies [expr {int(0.97 * ([llength $latencies] - 1))}]]
+puts [format "Leaf balance: register arrival %.1f to %.1f ps, reference %.1f ps" \
+    [lindex $latencies 0] [lindex $latencies end] $reference]
+set lifted 0
+for {set round 1} {$round <= 3} {incr round} {
+    set added 0
+    foreach leaf [leaf_means] {
+        lassign $leaf net pins mean
+        if {$mean < 300.0 || $mean > 1000.0 || $reference - $mean < 20.0} continue
+        set count [expr {max(1, int(round(($reference - 10.0 - $mean) / 22.0)))}]
+        puts [format "  round %d: %-40s %3d registers, mean %6.1f ps, %d buffers" $round [$net getName] \
+            [llength $pins] $mean $count]
+        for {set index 0} {$index < $count} {incr index} {
+            insert_buffer -buffer_cell $clock_buffer -load_pins [lmap pin $pins { get_pins $pin }] \
+                -buffer_name clkleaf_[incr lifted] -net_name clkleaf_net
+            incr added
+        }
+    }
+    if {$added == 0} break
     detailed_placement
     estimate_parasitics -placement
 }
+set latencies [register_arrivals]
+set last      [expr {[llength $latencies] - 1}]
+puts [format "Leaf balance: %d buffers, register latency %.1f to %.1f ps, 1%% at %.1f, 99%% at %.1f" $lifted \
+    [lindex $latencies 0] [lindex $latencies end] [lindex $latencies [expr {int(0.01 * $last)}]] \
+    [lindex $latencies [expr {int(0.99 * $last)}]]]
 
 # ==============================================================
 # SRAM clocks ahead of the registers
 # ==============================================================
 
-# Each macro pin is clocked 50 ps before the registers' mean, which covers
-# the SRAMs' 50 ps hold on their inputs without hold buffers.
+# Each macro is clocked 50 ps before the registers' mean, which covers the
+# SRAMs' 50 ps hold on their inputs without hold buffers.
 set macro_advance 50.0
-set mean_slow  [mean_latency slow]
-puts [format "Core tree mean latency %.1f ps (slow), %.1f ps (fast)" $mean_slow [mean_latency fast]]
-set taps       [tree_taps]
+set arrivals      [register_arrivals]
+set mean_slow     [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+set target        [expr {$mean_slow - $macro_advance}]
+puts [format "Core registers: %d, mean arrival %.1f ps, macro target %.1f ps" [llength $arrivals] $mean_slow $target]
+
+# Macro clock pins grouped by macro
+set macro_groups [dict create]
 foreach iterm $macro_clock_pins {
-    hang_clock_pin $iterm [expr {$mean_slow - $macro_advance}] $taps
+    dict lappend macro_groups [[$iterm getInst] getName] $iterm
 }
-detailed_placement
-estimate_parasitics -placement
+
+proc pin_place {pins} {
+    global dbu
+    set box [[lindex $pins 0] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
 proc macro_latency {iterm} {
     get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise
 }
-foreach iterm $macro_clock_pins {
-    puts [format "Macro clock %-48s on %-36s %.1f ps ahead" \
-        [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [[$iterm getNet] getName] \
-        [expr {$mean_slow - [macro_latency $iterm]}]]
+
+# Each macro gets a branch of its own from the root of the free-running
+# tree: a chain of buffers at most 40 um apart on the line from the root
+# to the macro pin, padded at its start with buffers of delay up to its
+# target. The tree's own nets then carry no macro load. Hung straight on
+# branch nets in run 20, the macro pins and their wires put 56 to 189 ps
+# of slew on eight branches and made their registers the latest of the
+# tree, by up to 80 ps.
+set root [lindex [lsort -real -index 1 [tree_taps]] 0]
+lassign $root root_net root_latency root_x root_y
+puts [format "Macro branches from %s at %.1f ps" [$root_net getName] $root_latency]
+set master     [[ord::get_db] findMaster $clock_buffer]
+set stage_span 40.0
+set macro_buffers {}
+set branch 0
+foreach {macro pins} $macro_groups {
+    lassign [pin_place $pins] px py
+    set distance [expr {abs($px - $root_x) + abs($py - $root_y)}]
+    set stages   [expr {int(ceil($distance / $stage_span)) + 1}]
+    set driven   $root_net
+    incr branch
+    for {set index 0} {$index < $stages} {incr index} {
+        set fraction [expr {$stages > 1 ? $index / double($stages - 1) : 1.0}]
+        set buffer [odb::dbInst_create $block $master clkmacro_${branch}_$index]
+        set net    [odb::dbNet_create $block clkmacro_${branch}_${index}_net]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $driven
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation [expr {round(($root_x + ($px - $root_x) * $fraction) * $dbu)}] \
+                            [expr {round(($root_y + ($py - $root_y) * $fraction) * $dbu)}]
+        $buffer setPlacementStatus PLACED
+        if {$index == 0} { set first $buffer }
+        set driven $net
+    }
+    foreach iterm $pins { $iterm connect $driven }
+    lappend macro_buffers [list $first $pins]
 }
+clear_macros
+detailed_placement
+estimate_parasitics -placement
+
+# Delay at the start of each branch, a buffer for every 22 ps early
+set delays 0
+foreach item $macro_buffers {
+    lassign $item first pins
+    set early [expr {$target - [macro_latency [lindex $pins 0]]}]
+    set count [expr {int(round($early / 22.0))}]
+    for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins [$first getName]/A] \
+            -buffer_name clkmacro_delay_[incr delays] -net_name clkmacro_delay_net
+    }
+}
+if {$delays} {
+    clear_macros
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+foreach item $macro_buffers {
+    lassign $item first pins
+    foreach iterm $pins {
+        puts [format "Macro clock %-48s %.1f ps ahead" [[$iterm getInst] getName]/[[$iterm getMTerm] getName] \
+            [expr {$mean_slow - [macro_latency $iterm]}]]
+    }
+}
+
 write_db build/cts/tree.odb
 
 # ==============================================================
