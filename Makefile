@@ -167,6 +167,7 @@ picture: $(PICTURE_FROM)
 
 -include flow/backend.mk
 -include flow/views.mk
+-include flow/timing_model.mk
 -include scripts/checks.mk
 -include scripts/bist_faults.mk
 -include scripts/test_access.mk

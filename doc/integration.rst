@@ -169,9 +169,16 @@ are sampled on the rising edge of ``tck``, and scan and TAP ports have
   report the pulse count of the last capture.
 - A ``tck`` pulse while ``scan_en`` is low captures the APB-domain
   flops. The core flops see only the pulses of the controller.
-- SCAN_CTRL is loaded through the TAP before the session. During scan
-  ``tap_trst_n`` stays high and ``tap_tms`` low, so the TAP stays in
-  Run-Test/Idle and keeps SCAN_CTRL.
+- SCAN_CTRL is loaded through the TAP before the session. During
+  shift ``tap_trst_n`` stays high and ``tap_tms`` low, so the TAP stays
+  in Run-Test/Idle and keeps SCAN_CTRL.
+- The pulse count in SCAN_CTRL bits 2:1 can be read through the TAP
+  after the capture and before ``scan_en`` rises, because the first
+  shift edge clears it. Each ``tck`` pulse of that read is also a
+  capture edge for the APB-domain flops.
+
+The STIL description of the hand-off (section 9) writes this protocol
+as its ``test_setup``, ``load_unload`` and ``capture`` procedures.
 
 6.2 Chains
 ----------
@@ -225,34 +232,78 @@ at 0.63 V), measured from the bump pads. Any drop above the bumps, in
 the package and the chip, adds to it and belongs to the chip budget.
 The SRAM powers of the analysis are 4 mW for each 64x256, 1 mW for
 each 64x21 and 2.5 mW for each two-port macro, 30 mW in all. The
-sign-off command adds them to each macro's own Liberty power, and with
-the logic of the routed block it reports 94.7 mW at TT on the workload
-run, of which 68.6 mW is macro power. At that power the drop inside the
-block is 5.48% on VDD and 4.84% on VSS, over the 3% limit (block
-specification, section 9.3). These figures are estimates.
+sign-off command adds 1.75 mW to each 64x256 on top of its own Liberty
+power, and the kit's views of the other macros already draw more than
+their assumed figures (block specification, section 9.3). The figures
+below come from the whole sign-off run 21 on the routed block of run 20,
+at TT on the workload run, and are estimates.
+
+=================  ===========
+Figure             Value
+=================  ===========
+Block power        67.8 mW
+Macro power        45.6 mW
+Register power     10.0 mW
+Clock tree power   5.4 mW
+Leakage            1.6 mW
+Drop on VDD        1.86%
+Drop on VSS        1.94%
+=================  ===========
 
 9. Hand-off
 ===========
 
-The block hands over the views listed below. All are built from a
-clean checkout of the repository by its Makefile, and none of them is
-kept in the repository.
+The block hands over the views listed in the table below. All are built
+by the Makefile from a clean checkout and the final database, and none
+of them is kept in the repository. ``make signoff`` builds the GDS, the
+routed database and the netlist, ``make views`` the rest of the views,
+and ``make test-access`` and ``make bist-faults`` the test files. Each
+view is read back by its own check, which must also fail on its bad
+case in tests/cases.
 
-- GDS of the block.
-- The routed OpenROAD database.
-- The scan netlist, with the chain order (each cell of each chain in
-  shift order, with its polarity and clock tree) and the test-access
-  description (chains, ports, modes, the protocol of section 6 and the
-  TAP instructions).
-- The BIST results from the simulation of the final routed netlist.
-- LEF abstract, with pins and the M8 and M9 power straps.
-- Liberty timing model at the SS and FF corners.
-- SPEF of the final routing at both corners.
-- SDC for each mode: ``func``, ``shift``, ``capture`` and ``mbist``.
-- The Didgeridoo-RU interface document, the block specification and
-  these notes.
+=================================  ==========================================
+File (build/)                      Content and check
+=================================  ==========================================
+final/didgeridoo_ru.odb            Routed OpenROAD database.
+views/didgeridoo_ru.gds            GDS as read by sign-off. Read back for its
+                                   top cell, outline and instance counts.
+views/didgeridoo_ru.lef            Abstract with the die outline, each signal
+                                   pin on its edge and layer, VDD and VSS on
+                                   M9 inside the 25 um pad of each bump site,
+                                   and obstructions for M1 to M7 and the M8
+                                   and M9 straps. Read back with the kit's
+                                   technology LEF and compared pin by pin
+                                   with the database.
+views/didgeridoo_ru_*.lib          Liberty timing model of the func mode at
+                                   SS, TT and FF, each corner written in a
+                                   session of its own. Checked by timing the
+                                   model against the port budgets, port by
+                                   port, beside the flat block.
+views/didgeridoo_ru*.v             Final netlist without and with
+                                   (``_physical``) the physical-only cells.
+                                   Read back and linked, and its instances
+                                   and connections compared with the
+                                   database.
+views/didgeridoo_ru_*.spef         Parasitics of the final routing. The kit
+                                   has one set of extraction rules, so the
+                                   three files hold the same values.
+views/didgeridoo_ru_*.sdc          Constraints of each mode as the flow read
+                                   them, one file for each mode. Read back
+                                   without a warning.
+views/didgeridoo_ru.chains         Chain order traced in the database: for
+                                   each chain its ports, and each cell in
+                                   shift order with its type, clock tree,
+                                   clock gate and polarity, and the lockup
+                                   latch.
+views/didgeridoo_ru.stil           Test-access description in STIL
+                                   (IEEE 1450): signal groups, the 16 scan
+                                   structures, timing, set-up, shift and
+                                   launch-on-capture procedures, and a chain
+                                   test. The scan shift run of the final
+                                   netlist is driven from it.
+bist_faults/bist_results_*.txt     BIST results of the final netlist, named
+                                   with the commit of the design.
+=================================  ==========================================
 
-``make signoff`` builds the GDS, the database, the netlist, the chain
-order, the BIST results, the SPEF and the SDCs above. The LEF abstract,
-the Liberty timing model and the test-access description are not built
-yet.
+The Didgeridoo-RU interface document, the block specification and these
+notes complete the hand-off.

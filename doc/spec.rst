@@ -714,9 +714,17 @@ The tree builder then buffers the trunk from the multiplexer to the
 registers' centre, about 125 um away, with BUFx12 cells, in leaf
 clusters of at most 30 sinks within 40 um. A branch buffer with more
 than 40 ps of slew in the tree stage's estimate is split in two along
-its sinks, and a clock gate whose registers arrive more than 12 ps
-before the tree's mean gets a BUFx12 ahead of its clock pin for each
-22 ps.
+its sinks. A leaf whose registers arrive more than 20 ps before the
+97th percentile of the register arrivals then gets BUFx12 cells between
+its driver and its registers, measured again after each of up to three
+rounds. This balances the gated branches against the free-running
+ones at the leaves, where the spread arises.
+
+Each macro is clocked from a branch of its own, a chain of BUFx12 at
+most 40 um apart from the root of the free-running tree to its clock
+pin, padded at its start to arrive 50 ps before the registers' mean.
+No tree net carries a macro pin, so the macros' wires add no slew to
+the register leaves.
 
 The insertion delay follows from those stages. The table below gives
 them at SS on the routed block of run 18, with the block's own
