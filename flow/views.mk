@@ -26,34 +26,25 @@ views: $(VIEW_FILES) $(VIEW_PASSES)
 # Helpers
 # ==============================================================
 
-# $(call view_check,NAME,COMMAND) keeps the output in check/NAME.log and
-# writes the target only when every item passed
+# Logs of report and refuse go to the check folder
+$(VIEW_CHECK)/%.pass: CHECKS = $(VIEW_CHECK)
+views-cases: CHECKS = $(VIEW_CHECK)
+
+# $(call view_check,NAME,COMMAND) is report, and writes the target only when
+# its log has an All items passed line and no FAIL line
 define view_check
-	@mkdir -p $(VIEW_CHECK)
 	@rm -f $@
-	@$(2) > $(VIEW_CHECK)/$(1).log 2>&1; status=$$?; \
-	grep -E '^(PASS|FAIL|INFO)' $(VIEW_CHECK)/$(1).log; \
-	if [ $$status -ne 0 ] && ! grep -q '^FAIL' $(VIEW_CHECK)/$(1).log; then tail -5 $(VIEW_CHECK)/$(1).log; fi; \
-	if [ $$status -ne 0 ] || grep -q '^FAIL' $(VIEW_CHECK)/$(1).log || \
-	   ! grep -q '^All items passed' $(VIEW_CHECK)/$(1).log; then \
-	    echo "$(1) failed, see $(VIEW_CHECK)/$(1).log"; exit 1; \
+$(call report,$(1),$(2))
+	@if grep -q '^FAIL' $(CHECKS)/$(1).log || ! grep -q '^All items passed' $(CHECKS)/$(1).log; then \
+	    echo "$(1) failed, see $(CHECKS)/$(1).log"; exit 1; \
 	fi
 	@touch $@
 endef
 
-# $(call view_refuse,CASE,COMMAND) passes only when COMMAND fails for the item named by the case's 'expect FAIL' line
+# $(call view_refuse,CASE,COMMAND) is refuse, followed by the FAIL lines of the expected item
 define view_refuse
-	@mkdir -p $(VIEW_CHECK)/cases
-	@item=$$(sed -n 's,^[#/]* *expect FAIL ,,p' $(1)); log=$(VIEW_CHECK)/cases/$$(basename $(1)).log; \
-	if [ -z "$$item" ]; then \
-	    echo "$(1) names no expected failure"; exit 1; \
-	elif $(2) > $$log 2>&1; then \
-	    echo "$(1): the check passed, and must fail"; exit 1; \
-	elif ! grep -q "^FAIL $$item " $$log; then \
-	    echo "$(1): the check failed, but not for $$item"; tail -5 $$log; exit 1; \
-	else \
-	    echo "$(1): fails for $$item, as it must"; grep "^FAIL $$item " $$log | cut -c1-160; \
-	fi
+$(call refuse,$(1),$(2))
+	@grep "^FAIL $$(sed -n 's,^[#/]* *expect FAIL ,,p' $(1)) " $(CHECKS)/cases/$(notdir $(1)).log | cut -c1-160
 endef
 
 # ==============================================================

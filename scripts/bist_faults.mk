@@ -1,7 +1,7 @@
 # ==============================================================
 # bist_faults.mk  BIST with a stuck bit planted in each macro
 # ==============================================================
-# make -f Makefile -f scripts/bist_faults.mk bist-faults bist-faults-cases
+# make bist-faults bist-faults-cases
 
 FAULTS           := $(BUILD)/bist_faults
 FAULTS_DB        ?= $(BUILD)/final/$(DESIGN).odb

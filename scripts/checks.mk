@@ -34,7 +34,7 @@ checks: $(VIEWS) scan-shift chain-balance reset-x slvt-share core-shape clock-tr
 # Helpers
 # ==============================================================
 
-# $(call report,NAME,COMMAND) keeps the output in build/checks/NAME.log and prints its verdict lines
+# $(call report,NAME,COMMAND) keeps the output in $(CHECKS)/NAME.log and prints its verdict lines
 define report
 	@mkdir -p $(CHECKS)
 	@$(2) > $(CHECKS)/$(1).log 2>&1; status=$$?; \
@@ -72,7 +72,7 @@ define scan_sim
 	@mkdir -p $(3)
 	CHECK_DESIGN=$(1) CHECK_FAULT=$(2) CHECK_NETLIST=$(3)/$(DESIGN).v \
 	    $(OPENROAD) scripts/scan_netlist.tcl > $(3)/netlist.log 2>&1
-	$(VERILATOR) --top-module scan_shift_tb --Mdir $(3)/obj -o scan_shift \
+	$(VERILATOR) --top-module scan_shift_tb +incdir+scripts --Mdir $(3)/obj -o scan_shift \
 	    $(MACRO_MODELS) $(CHECKS)/cells.v $(3)/$(DESIGN).v scripts/scan_shift_tb.sv > $(3)/build.log 2>&1
 	$(SIM_LIMIT) $(3)/obj/scan_shift +trace=$(3)/trace.txt > $(3)/run.log 2>&1
 endef
@@ -95,7 +95,7 @@ chain-balance:
 # $(call reset_sim,NETLIST,FOLDER) builds the four-state bench in Icarus
 define reset_sim
 	@mkdir -p $(2)
-	iverilog -g2012 -o $(2)/reset_x -s reset_x_tb $(MACRO_MODELS) $(CHECKS)/cells.v $(1) scripts/reset_x_tb.v \
+	iverilog -g2012 -I scripts -o $(2)/reset_x -s reset_x_tb $(MACRO_MODELS) $(CHECKS)/cells.v $(1) scripts/reset_x_tb.v \
 	    > $(2)/build.log 2>&1
 endef
 

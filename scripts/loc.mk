@@ -1,7 +1,7 @@
 # ==============================================================
 # loc.mk  Launch-on-capture run on the final netlist
 # ==============================================================
-# make -f Makefile -f scripts/loc.mk loc loc-cases
+# make loc loc-cases
 
 LOC            := $(BUILD)/loc
 LOC_NETLIST    ?= $(BUILD)/final/$(DESIGN).v
@@ -12,12 +12,13 @@ LOC_CHAINS     ?= $(BUILD)/place/scan_chains.txt
 LOC_OPENROAD   := openroad -no_init -exit -threads 2
 LOC_VERILATOR  := verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
                   --timescale 1ns/1ps -CFLAGS -O1
-LOC_MODELS     := tb/models/ru_macro_fault_pkg.sv tb/models/fakeram7_64x256.v \
-                  tb/models/fakeram7_64x21.v tb/models/fakeregfile_64x64.v
 LOC_LIMIT      := timeout 600
 LOC_COMPARE    := python3 scripts/loc_compare.py $(LOC_CHAINS)
 
 .PHONY: loc loc-cases
+
+# Logs of report and refuse go to this folder
+loc loc-cases: CHECKS = $(LOC)
 
 # ==============================================================
 # Netlists and benches
@@ -57,9 +58,10 @@ $(LOC)/%/loc_clock_nets.svh: $(LOC)/%/$(DESIGN).v scripts/loc_compare.py
 	python3 scripts/loc_compare.py nets $< $@.new > $(@D)/nets.log 2>&1 || { cat $(@D)/nets.log; exit 1; }
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(LOC)/%/obj/loc_sim: $(LOC)/%/$(DESIGN).v $(LOC)/%/loc_clock_nets.svh $(LOC)/cells.v scripts/loc_tb.sv
-	$(LOC_VERILATOR) --top-module loc_tb --Mdir $(LOC)/$*/obj -o loc_sim +incdir+$(LOC)/$* \
-	    $(LOC_MODELS) $(LOC)/cells.v $< scripts/loc_tb.sv > $(LOC)/$*/build.log 2>&1 \
+$(LOC)/%/obj/loc_sim: $(LOC)/%/$(DESIGN).v $(LOC)/%/loc_clock_nets.svh $(LOC)/cells.v scripts/loc_tb.sv \
+                      scripts/dut_instance.svh
+	$(LOC_VERILATOR) --top-module loc_tb --Mdir $(LOC)/$*/obj -o loc_sim +incdir+$(LOC)/$* +incdir+scripts \
+	    $(MACRO_MODELS) $(LOC)/cells.v $< scripts/loc_tb.sv > $(LOC)/$*/build.log 2>&1 \
 	    || { tail -5 $(LOC)/$*/build.log; exit 1; }
 
 .PRECIOUS: $(LOC)/%/obj/loc_sim $(LOC)/%/$(DESIGN).v $(LOC)/%/loc_clock_nets.svh
@@ -69,15 +71,6 @@ define loc_run
 	$(LOC_LIMIT) $(LOC)/$(1)/obj/loc_sim +record=$(2) $(3) > $(basename $(2)).log 2>&1
 endef
 
-# $(call loc_report,NAME,COMMAND) keeps the output in build/loc/NAME.log and prints its verdict lines
-define loc_report
-	@$(2) > $(LOC)/$(1).log 2>&1; status=$$?; \
-	grep -E '^(PASS|FAIL|INFO)' $(LOC)/$(1).log; \
-	if [ $$status -ne 0 ] && ! grep -q '^FAIL' $(LOC)/$(1).log; then tail -5 $(LOC)/$(1).log; fi; \
-	if [ $$status -ne 0 ]; then echo "$(1) failed, see $(LOC)/$(1).log"; fi; \
-	exit $$status
-endef
-
 # ==============================================================
 # Launch and capture
 # ==============================================================
@@ -85,25 +78,16 @@ endef
 loc: $(LOC)/final/obj/loc_sim $(LOC)/scan/obj/loc_sim
 	$(call loc_run,final,$(LOC)/final/record.txt,)
 	$(call loc_run,scan,$(LOC)/scan/record.txt,)
-	$(call loc_report,loc,$(LOC_COMPARE) $(LOC)/final/$(DESIGN).v $(LOC)/final/record.txt $(LOC)/scan/record.txt)
+	$(call report,loc,$(LOC_COMPARE) $(LOC)/final/$(DESIGN).v $(LOC)/final/record.txt $(LOC)/scan/record.txt)
 
 # ==============================================================
 # Bad cases
 # ==============================================================
 
-# $(call loc_refuse,CASE,COMMAND) passes only when COMMAND fails for the item named by the case's 'expect FAIL' line
+# $(call loc_refuse,CASE,COMMAND) is refuse, followed by the case's FAIL lines
 define loc_refuse
-	@mkdir -p $(LOC)/cases
-	@item=$$(sed -n 's,^[#/]* *expect FAIL ,,p' $(1)); log=$(LOC)/cases/$$(basename $(1)).log; \
-	if [ -z "$$item" ]; then \
-	    echo "$(1) names no expected failure"; exit 1; \
-	elif $(2) > $$log 2>&1; then \
-	    echo "$(1): the check passed, and must fail"; exit 1; \
-	elif ! grep -q "^FAIL $$item " $$log; then \
-	    echo "$(1): the check failed, but not for $$item"; tail -5 $$log; exit 1; \
-	else \
-	    grep -E "^FAIL" $$log; echo "$(1): fails for $$item, as it must"; \
-	fi
+$(call refuse,$(1),$(2))
+	@grep '^FAIL' $(CHECKS)/cases/$(notdir $(1)).log
 endef
 
 # Plus arguments of a case file are its lines that are not comments

@@ -1,7 +1,7 @@
 # ==============================================================
 # test_access.mk  Chain order, STIL and the STIL-driven shift
 # ==============================================================
-# make -f Makefile -f scripts/test_access.mk test-access test-access-cases
+# make test-access test-access-cases
 
 DESIGN           ?= didgeridoo_ru
 BUILD            ?= build
@@ -18,8 +18,6 @@ STIL_FILE        := $(ACCESS_VIEWS)/$(DESIGN).stil
 ACCESS_OPENROAD  := openroad -no_init -exit -threads 2
 ACCESS_VERILATOR := verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
                     --timescale 1ns/1ps -CFLAGS -O1
-ACCESS_MODELS    := tb/models/ru_macro_fault_pkg.sv tb/models/fakeram7_64x256.v \
-                    tb/models/fakeram7_64x21.v tb/models/fakeregfile_64x64.v
 ACCESS_SIM       := $(ACCESS)/obj/stil_shift
 ACCESS_LIMIT     := timeout 600
 
@@ -29,30 +27,8 @@ ACCESS_LIMIT     := timeout 600
 # Helpers
 # ==============================================================
 
-# $(call access_report,NAME,COMMAND) keeps the output in build/test_access/NAME.log and prints its verdict lines
-define access_report
-	@mkdir -p $(ACCESS)
-	@$(2) > $(ACCESS)/$(1).log 2>&1; status=$$?; \
-	grep -E '^(PASS|FAIL|INFO)' $(ACCESS)/$(1).log; \
-	if [ $$status -ne 0 ] && ! grep -q '^FAIL' $(ACCESS)/$(1).log; then tail -5 $(ACCESS)/$(1).log; fi; \
-	if [ $$status -ne 0 ]; then echo "$(1) failed, see $(ACCESS)/$(1).log"; fi; \
-	exit $$status
-endef
-
-# $(call access_refuse,CASE,COMMAND) passes only when COMMAND fails for the item named by the case's 'expect FAIL' line
-define access_refuse
-	@mkdir -p $(ACCESS)/cases
-	@item=$$(sed -n 's,^[#/]* *expect FAIL ,,p' $(1)); log=$(ACCESS)/cases/$$(basename $(1)).log; \
-	if [ -z "$$item" ]; then \
-	    echo "$(1) names no expected failure"; exit 1; \
-	elif $(2) > $$log 2>&1; then \
-	    echo "$(1): the check passed, and must fail"; exit 1; \
-	elif ! grep -q "^FAIL $$item " $$log; then \
-	    echo "$(1): the check failed, but not for $$item"; tail -5 $$log; exit 1; \
-	else \
-	    echo "$(1): fails for $$item, as it must"; \
-	fi
-endef
+# Logs of report and refuse go to this folder
+test-access test-access-cases test-access-order test-access-stil: CHECKS = $(ACCESS)
 
 # $(ACCESS_PLAY) STIL FOLDER turns a STIL file into events, plays them on
 # the netlist and judges the trace. A run that stops early leaves strobes
@@ -68,7 +44,7 @@ ACCESS_PLAY = sh -c 'python3 scripts/stil_vectors.py vectors "$$0" "$$1" || exit
 
 # Traced in the database and compared with the flow's list on every run
 test-access-order:
-	$(call access_report,chain_order,CHECK_DESIGN=$(ACCESS_DB) CHECK_CHAINS=$(ACCESS_CHAINS) \
+	$(call report,chain_order,CHECK_DESIGN=$(ACCESS_DB) CHECK_CHAINS=$(ACCESS_CHAINS) \
 	    ORDER_OUT=$(ORDER_FILE) $(ACCESS_OPENROAD) scripts/chain_order.tcl)
 
 # ==============================================================
@@ -76,7 +52,7 @@ test-access-order:
 # ==============================================================
 
 test-access-stil: test-access-order
-	$(call access_report,stil_write,python3 scripts/stil_write.py $(ORDER_FILE) $(ACCESS_PORTS) $(STIL_FILE))
+	$(call report,stil_write,python3 scripts/stil_write.py $(ORDER_FILE) $(ACCESS_PORTS) $(STIL_FILE))
 
 # ==============================================================
 # Gate-level testbench
@@ -96,9 +72,9 @@ $(ACCESS)/database.stamp: access-force
 $(ACCESS)/$(DESIGN).v: $(ACCESS)/database.stamp scripts/scan_netlist.tcl
 	CHECK_DESIGN=$(ACCESS_DB) CHECK_NETLIST=$@ $(ACCESS_OPENROAD) scripts/scan_netlist.tcl > $(ACCESS)/netlist.log 2>&1
 
-$(ACCESS_SIM): $(ACCESS)/cells.v $(ACCESS)/$(DESIGN).v scripts/stil_shift_tb.sv $(ACCESS_MODELS)
-	$(ACCESS_VERILATOR) --top-module stil_shift_tb --Mdir $(ACCESS)/obj -o stil_shift \
-	    $(ACCESS_MODELS) $(ACCESS)/cells.v $(ACCESS)/$(DESIGN).v scripts/stil_shift_tb.sv > $(ACCESS)/build.log 2>&1 \
+$(ACCESS_SIM): $(ACCESS)/cells.v $(ACCESS)/$(DESIGN).v scripts/stil_shift_tb.sv scripts/dut_instance.svh $(MACRO_MODELS)
+	$(ACCESS_VERILATOR) --top-module stil_shift_tb +incdir+scripts --Mdir $(ACCESS)/obj -o stil_shift \
+	    $(MACRO_MODELS) $(ACCESS)/cells.v $(ACCESS)/$(DESIGN).v scripts/stil_shift_tb.sv > $(ACCESS)/build.log 2>&1 \
 	    || { tail -20 $(ACCESS)/build.log; exit 1; }
 
 # ==============================================================
@@ -107,7 +83,7 @@ $(ACCESS_SIM): $(ACCESS)/cells.v $(ACCESS)/$(DESIGN).v scripts/stil_shift_tb.sv 
 
 test-access: test-access-stil $(ACCESS_SIM)
 	@mkdir -p $(ACCESS)/shift
-	$(call access_report,stil_shift,$(ACCESS_PLAY) $(STIL_FILE) $(ACCESS)/shift)
+	$(call report,stil_shift,$(ACCESS_PLAY) $(STIL_FILE) $(ACCESS)/shift)
 
 # ==============================================================
 # Bad cases
@@ -115,10 +91,10 @@ test-access: test-access-stil $(ACCESS_SIM)
 
 test-access-cases: $(ACCESS_SIM)
 	@mkdir -p $(ACCESS)/cases/chain_short $(ACCESS)/cases/shift_scan_en
-	$(call access_refuse,tests/cases/stil_order_swapped.tcl,CHECK_DESIGN=$(ACCESS_DB) CHECK_CHAINS=$(ACCESS_CHAINS) \
+	$(call refuse,tests/cases/stil_order_swapped.tcl,CHECK_DESIGN=$(ACCESS_DB) CHECK_CHAINS=$(ACCESS_CHAINS) \
 	    ORDER_OUT=$(ACCESS)/cases/order.chains CHECK_FAULT=tests/cases/stil_order_swapped.tcl \
 	    $(ACCESS_OPENROAD) scripts/chain_order.tcl)
-	$(call access_refuse,tests/cases/stil_chain_short.stil,$(ACCESS_PLAY) tests/cases/stil_chain_short.stil \
+	$(call refuse,tests/cases/stil_chain_short.stil,$(ACCESS_PLAY) tests/cases/stil_chain_short.stil \
 	    $(ACCESS)/cases/chain_short)
-	$(call access_refuse,tests/cases/stil_shift_scan_en.stil,$(ACCESS_PLAY) tests/cases/stil_shift_scan_en.stil \
+	$(call refuse,tests/cases/stil_shift_scan_en.stil,$(ACCESS_PLAY) tests/cases/stil_shift_scan_en.stil \
 	    $(ACCESS)/cases/shift_scan_en)
