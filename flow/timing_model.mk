@@ -12,6 +12,10 @@ MODEL_CASE     := tests/cases/timing_model_shifted_arc.tcl
 
 .PHONY: timing-model timing-model-cases
 
+# The models are hand-off views, written and checked with the others
+views: timing-model
+views-cases: timing-model-cases
+
 # ==============================================================
 # Sequential views of all three corners
 # ==============================================================
