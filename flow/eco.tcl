@@ -316,18 +316,72 @@ foreach net [$block getNets] {
         dict set touched $name 1
     }
 }
-foreach name [dict keys $touched] {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+# The router computes no access point for a pin whose net is already
+# routed, and stopped with DRT-1231 on such a pin beside a new hold cell,
+# once a repair of that area ripped its net up. The signal nets of the
+# cells within 1 um along the row of every new or resized cell, and in
+# the rows just above and below, are therefore routed again as well. Clock nets keep their wires, so the tree stays as it was timed.
+proc neighbour_nets {names reach} {
+    global block dbu
+    set margin [expr {round($reach * $dbu)}]
+    set rise   [expr {round(0.1 * $dbu)}]
+    set bins {}
+    foreach name $names {
+        set box [[$block findInst $name] getBBox]
+        set x0 [expr {([$box xMin] - $margin) / (5 * $dbu)}]
+        set x1 [expr {([$box xMax] + $margin) / (5 * $dbu)}]
+        set y0 [expr {([$box yMin] - $rise) / (5 * $dbu)}]
+        set y1 [expr {([$box yMax] + $rise) / (5 * $dbu)}]
+        for {set x $x0} {$x <= $x1} {incr x} {
+            for {set y $y0} {$y <= $y1} {incr y} {
+                dict lappend bins $x,$y [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $rise}] \
+                                            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $rise}]]
+            }
+        }
+    }
+    set nets {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isFiller] || [[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set key [expr {[$box xMin] / (5 * $dbu)}],[expr {[$box yMin] / (5 * $dbu)}]
+        if {![dict exists $bins $key]} continue
+        foreach area [dict get $bins $key] {
+            lassign $area ax0 ay0 ax1 ay1
+            if {[$box xMax] < $ax0 || [$box xMin] > $ax1 || [$box yMax] < $ay0 || [$box yMin] > $ay1} continue
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} { dict set nets [$net getName] 1 }
+            }
+            break
+        }
+    }
+    return [dict keys $nets]
 }
+
+proc unroute {names} {
+    global block
+    foreach name $names {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+}
+
+foreach name [neighbour_nets $moved 1.0] { dict set touched $name 1 }
+unroute [dict keys $touched]
 puts "ECO: [dict size $touched] nets routed again"
 
 global_route -end_incremental
 global_connect
-detailed_route \
-    -output_drc  build/eco/drc.rpt \
-    -drc_report_iter_step 10 \
-    -verbose 1
+
+# Should the router still stop on a pin, the neighbours within 3 um are
+# routed again as well, once.
+if {[catch {detailed_route -output_drc build/eco/drc.rpt -drc_report_iter_step 10 -verbose 1} message]} {
+    puts "ECO: detailed routing stopped ($message), routing the neighbours within 3 um again"
+    set wider [neighbour_nets $moved 3.0]
+    unroute $wider
+    puts "ECO: [llength $wider] more nets routed again"
+    detailed_route -output_drc build/eco/drc.rpt -drc_report_iter_step 10 -verbose 1
+}
 global_connect
 write_db build/eco/$design.odb
 
