@@ -292,6 +292,11 @@ foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
 }
 puts "ECO: [llength $moved] new or resized cells"
+
+# A hold cell placed against a register left its SE pin without an
+# access point for the router (DRT-1231 in run 24), so new and resized
+# cells keep one site free on each side.
+set_placement_padding -instances [lmap name $moved { get_cells $name }] -left 1 -right 1
 detailed_placement
 foreach inst [$block getInsts] {
     set name [$inst getName]
