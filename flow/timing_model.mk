@@ -3,12 +3,12 @@
 # ==============================================================
 # make -f Makefile -f flow/timing_model.mk timing-model timing-model-cases
 
-MODEL_DIR      := $(BUILD)/views/model
-MODEL_OPENROAD := openroad -no_init -exit -threads 2
-MODEL_STA      := sta -no_init -no_splash -exit -threads 2
-MODEL_SDC      := constraints/func.sdc constraints/common.sdc constraints/scan_idle.sdc
-MODEL_VIEWS    := $(MODEL_DIR)/lib/views.done
-MODEL_CASE     := tests/cases/timing_model_shifted_arc.tcl
+TIMING_DIR      := $(BUILD)/views/model
+TIMING_OPENROAD := openroad -no_init -exit -threads 2
+TIMING_STA      := sta -no_init -no_splash -exit -threads 2
+TIMING_SDC      := constraints/func.sdc constraints/common.sdc constraints/scan_idle.sdc
+TIMING_VIEWS    := $(TIMING_DIR)/lib/views.done
+TIMING_CASE     := tests/cases/timing_model_shifted_arc.tcl
 
 .PHONY: timing-model timing-model-cases
 
@@ -22,7 +22,7 @@ views-cases: timing-model-cases
 
 # The flow's own views cover SS and FF. TT gets the same treatment of the
 # clock gates, from the same script.
-$(MODEL_VIEWS): flow/clock_gate_views.sh
+$(TIMING_VIEWS): flow/clock_gate_views.sh
 	@mkdir -p $(@D)
 	sed 's/for corner in SS FF; do/for corner in SS TT FF; do/' $< > $(@D)/clock_gate_views.sh
 	grep -q 'for corner in SS TT FF; do' $(@D)/clock_gate_views.sh
@@ -35,44 +35,44 @@ $(MODEL_VIEWS): flow/clock_gate_views.sh
 # Both follow the stamp of the final views in views.mk, and read the
 # parasitics of the whole sign-off run, which must come first.
 
-# $(call model_corner,CORNER,SUFFIX) writes the corner's model and the flat block's port slacks
-define model_corner
-$(BUILD)/views/$(DESIGN)_$(2).lib: flow/timing_model.tcl $(MODEL_SDC) $(MODEL_VIEWS) $(VIEW_CHECK)/final.sha
-	@mkdir -p $(MODEL_DIR)/$(1)
-	MODEL_CORNER=$(1) MODEL_LIB=$$@ $(MODEL_OPENROAD) flow/timing_model.tcl > $(MODEL_DIR)/$(1)/model.log 2>&1 \
-	    || { tail -20 $(MODEL_DIR)/$(1)/model.log; exit 1; }
-	@grep -E '^(Model|Insertion)' $(MODEL_DIR)/$(1)/model.log
+# $(call timing_model_corner,CORNER,SUFFIX) writes the corner's model and the flat block's port slacks
+define timing_model_corner
+$(BUILD)/views/$(DESIGN)_$(2).lib: flow/timing_model.tcl $(TIMING_SDC) $(TIMING_VIEWS) $(VIEW_CHECK)/final.sha
+	@mkdir -p $(TIMING_DIR)/$(1)
+	MODEL_CORNER=$(1) MODEL_LIB=$$@ $(TIMING_OPENROAD) flow/timing_model.tcl > $(TIMING_DIR)/$(1)/model.log 2>&1 \
+	    || { tail -20 $(TIMING_DIR)/$(1)/model.log; exit 1; }
+	@grep -E '^(Model|Insertion)' $(TIMING_DIR)/$(1)/model.log
 
-$(MODEL_DIR)/$(1)/flat_slack.txt: scripts/check_timing_model.tcl $(MODEL_SDC) $(MODEL_VIEWS) $(VIEW_CHECK)/final.sha
-	@mkdir -p $(MODEL_DIR)/$(1)
-	CHECK_STAGE=flat CHECK_CORNER=$(1) CHECK_DIR=$(MODEL_DIR)/$(1) $(MODEL_OPENROAD) scripts/check_timing_model.tcl \
-	    > $(MODEL_DIR)/$(1)/flat.log 2>&1 || { tail -20 $(MODEL_DIR)/$(1)/flat.log; exit 1; }
-	@grep -E '^(PASS|FAIL|INFO)' $(MODEL_DIR)/$(1)/flat.log
+$(TIMING_DIR)/$(1)/flat_slack.txt: scripts/check_timing_model.tcl $(TIMING_SDC) $(TIMING_VIEWS) $(VIEW_CHECK)/final.sha
+	@mkdir -p $(TIMING_DIR)/$(1)
+	CHECK_STAGE=flat CHECK_CORNER=$(1) CHECK_DIR=$(TIMING_DIR)/$(1) $(TIMING_OPENROAD) scripts/check_timing_model.tcl \
+	    > $(TIMING_DIR)/$(1)/flat.log 2>&1 || { tail -20 $(TIMING_DIR)/$(1)/flat.log; exit 1; }
+	@grep -E '^(PASS|FAIL|INFO)' $(TIMING_DIR)/$(1)/flat.log
 endef
 
-$(eval $(call model_corner,SS,ss))
-$(eval $(call model_corner,TT,tt))
-$(eval $(call model_corner,FF,ff))
+$(eval $(call timing_model_corner,SS,ss))
+$(eval $(call timing_model_corner,TT,tt))
+$(eval $(call timing_model_corner,FF,ff))
 
-MODEL_LIBS  := $(foreach corner,ss tt ff,$(BUILD)/views/$(DESIGN)_$(corner).lib)
-MODEL_FLATS := $(foreach corner,SS TT FF,$(MODEL_DIR)/$(corner)/flat_slack.txt)
+TIMING_LIBS  := $(foreach corner,ss tt ff,$(BUILD)/views/$(DESIGN)_$(corner).lib)
+TIMING_FLATS := $(foreach corner,SS TT FF,$(TIMING_DIR)/$(corner)/flat_slack.txt)
 
 # ==============================================================
 # Check at the top
 # ==============================================================
 
-# $(call model_check,CORNER,MODEL,SLACKS) times the wrapper with the model and compares with the flat block
-model_check = CHECK_STAGE=top CHECK_CORNER=$(1) CHECK_DIR=$(MODEL_DIR)/$(1) CHECK_MODEL=$(2) CHECK_SLACKS=$(3) \
-              $(MODEL_STA) scripts/check_timing_model.tcl
+# $(call timing_model_check,CORNER,MODEL,SLACKS) times the wrapper with the model and compares with the flat block
+timing_model_check = CHECK_STAGE=top CHECK_CORNER=$(1) CHECK_DIR=$(TIMING_DIR)/$(1) CHECK_MODEL=$(2) CHECK_SLACKS=$(3) \
+              $(TIMING_STA) scripts/check_timing_model.tcl
 
-timing-model: $(MODEL_LIBS) $(MODEL_FLATS)
+timing-model: $(TIMING_LIBS) $(TIMING_FLATS)
 	@status=0; for corner in SS TT FF; do \
-	    suffix=$$(echo $$corner | tr A-Z a-z); log=$(MODEL_DIR)/$$corner/check.log; \
-	    $(call model_check,$$corner,$(BUILD)/views/$(DESIGN)_$$suffix.lib,$(MODEL_DIR)/$$corner/top_slack.txt) > $$log 2>&1 || status=1; \
+	    suffix=$$(echo $$corner | tr A-Z a-z); log=$(TIMING_DIR)/$$corner/check.log; \
+	    $(call timing_model_check,$$corner,$(BUILD)/views/$(DESIGN)_$$suffix.lib,$(TIMING_DIR)/$$corner/top_slack.txt) > $$log 2>&1 || status=1; \
 	    grep -E '^(PASS|FAIL|INFO)' $$log; \
 	    if ! grep -q '^PASS hold' $$log || ! grep -q '^PASS setup' $$log; then status=1; fi; \
 	done; \
-	if [ $$status -ne 0 ]; then echo "timing model check failed, see $(MODEL_DIR)/*/check.log"; fi; exit $$status
+	if [ $$status -ne 0 ]; then echo "timing model check failed, see $(TIMING_DIR)/*/check.log"; fi; exit $$status
 
 # ==============================================================
 # Bad case
@@ -80,18 +80,18 @@ timing-model: $(MODEL_LIBS) $(MODEL_FLATS)
 
 # The case moves arcs of the SS model, and the check must refuse the
 # result for the item that the case names.
-$(MODEL_DIR)/cases/$(DESIGN)_ss.lib: $(BUILD)/views/$(DESIGN)_ss.lib $(MODEL_CASE)
+$(TIMING_DIR)/cases/$(DESIGN)_ss.lib: $(BUILD)/views/$(DESIGN)_ss.lib $(TIMING_CASE)
 	@mkdir -p $(@D)
-	tclsh $(MODEL_CASE) $< $@
+	tclsh $(TIMING_CASE) $< $@
 
-timing-model-cases: $(MODEL_DIR)/cases/$(DESIGN)_ss.lib $(MODEL_DIR)/SS/flat_slack.txt
-	@item=$$(sed -n 's,^[#/]* *expect FAIL ,,p' $(MODEL_CASE)); log=$(MODEL_DIR)/cases/check.log; \
+timing-model-cases: $(TIMING_DIR)/cases/$(DESIGN)_ss.lib $(TIMING_DIR)/SS/flat_slack.txt
+	@item=$$(sed -n 's,^[#/]* *expect FAIL ,,p' $(TIMING_CASE)); log=$(TIMING_DIR)/cases/check.log; \
 	if [ -z "$$item" ]; then \
-	    echo "$(MODEL_CASE) names no expected failure"; exit 1; \
-	elif $(call model_check,SS,$<,$(MODEL_DIR)/cases/top_slack.txt) > $$log 2>&1; then \
-	    echo "$(MODEL_CASE): the check passed, and must fail"; exit 1; \
+	    echo "$(TIMING_CASE) names no expected failure"; exit 1; \
+	elif $(call timing_model_check,SS,$<,$(TIMING_DIR)/cases/top_slack.txt) > $$log 2>&1; then \
+	    echo "$(TIMING_CASE): the check passed, and must fail"; exit 1; \
 	elif ! grep -q "^FAIL $$item " $$log; then \
-	    echo "$(MODEL_CASE): the check failed, but not for $$item"; tail -5 $$log; exit 1; \
+	    echo "$(TIMING_CASE): the check failed, but not for $$item"; tail -5 $$log; exit 1; \
 	else \
-	    grep -E '^(PASS|FAIL)' $$log; echo "$(MODEL_CASE): fails for $$item, as it must"; \
+	    grep -E '^(PASS|FAIL)' $$log; echo "$(TIMING_CASE): fails for $$item, as it must"; \
 	fi
