@@ -378,14 +378,28 @@ puts "ECO: [dict size $touched] nets routed again"
 global_route -end_incremental
 global_connect
 
-# Should the router still stop on a pin, the neighbours within 3 um are
-# routed again as well, once.
-if {[catch {detailed_route -output_drc build/eco/drc.rpt -drc_report_iter_step 10 -verbose 1} message]} {
-    puts "ECO: detailed routing stopped ($message), routing the neighbours within 3 um again"
-    set wider [neighbour_nets $moved 3.0]
-    unroute $wider
-    puts "ECO: [llength $wider] more nets routed again"
-    detailed_route -output_drc build/eco/drc.rpt -drc_report_iter_step 10 -verbose 1
+# Should the router still stop on a pin, the nets of that pin's cell lose
+# their wires too, so that the router computes its access points afresh,
+# and routing starts again. The router names the pin only in the log.
+set log build/eco/eco.log
+for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    if {![catch {detailed_route -output_drc build/eco/drc.rpt -drc_report_iter_step 10 -verbose 1} message]} break
+    set stream [open $log]
+    set pins {}
+    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} [read $stream]] { dict set pins $pin 1 }
+    close $stream
+    set nets {}
+    foreach pin [dict keys $pins] {
+        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+        if {$inst eq "NULL" || $attempt == 4} { error "ECO: detailed routing stopped: $message" }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} { lappend nets [$net getName] }
+        }
+    }
+    if {![llength $nets]} { error "ECO: detailed routing stopped: $message" }
+    unroute [lsort -unique $nets]
+    puts "ECO: detailed routing stopped ($message); [llength [lsort -unique $nets]] nets of the cells named routed again"
 }
 global_connect
 write_db build/eco/$design.odb
