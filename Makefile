@@ -159,11 +159,15 @@ signoff: final early-ir
 # README picture
 # ==============================================================
 
-# Small and of few colours, since it is committed
-PICTURE_FROM ?= $(BUILD)/place/layout.png
+# Small and of few colours, since it is committed: cell rows on M1,
+# routing on M5 and the macros, drawn from the final GDS
+PICTURE_FROM ?= $(BUILD)/final/$(DESIGN).gds
 
-picture: $(PICTURE_FROM)
-	convert $< -resize 640x -colors 64 PNG8:doc/layout.png
+# The GDS is no prerequisite, so that the picture never starts the flow.
+picture: scripts/gds_picture.py
+	test -f $(PICTURE_FROM)
+	$(PYTHON_EXE) scripts/gds_picture.py $(PICTURE_FROM) $(BUILD)/final/picture.png
+	convert $(BUILD)/final/picture.png -resize 640x -colors 64 PNG8:doc/layout.png
 
 -include flow/backend.mk
 -include flow/views.mk

@@ -35,6 +35,39 @@ tck      20 ns     Test clock from the test access of the chip, drives the
 The port budgets hold against ``clk`` at the mean arrival of the port
 registers. The Liberty view of the block carries its clock insertion
 delay, so that the chip tree can balance the block against the core.
+The insertion delay of each tree is given in the table below, from the
+clock pin to the sinks, as the earliest early and the latest late
+arrival with the 5% derates. It was measured on the final database of
+run 20 with the sign-off extraction, and rests on the typical-only SRAM
+views for the macro pins, so it is an estimate.
+
+========================  ======  ===============  ===============  ===============
+Tree                      Sinks   SS (ps)          TT (ps)          FF (ps)
+========================  ======  ===============  ===============  ===============
+``clk``, core registers   10,067  370 to 575       275 to 420       222 to 335
+``clk``, SRAM clock pins  16      402 to 537       301 to 403       245 to 330
+``pclk``, APB registers   112     122 to 150       86 to 106        66 to 82
+``tck``, TAP registers    73      127 to 170       92 to 122        74 to 96
+========================  ======  ===============  ===============  ===============
+
+The Liberty models of section 9 give their budgets against these
+reference arrivals of the port registers, late and early.
+
+=====  ===============  ===============  ===============
+Clock  SS (ps)          TT (ps)          FF (ps)
+=====  ===============  ===============  ===============
+clk    491.4 / 429.1    364.7 / 319.2    294.1 / 257.6
+pclk   147.4 / 124.0    103.8 / 88.0     79.7 / 67.7
+tck    149.8 / 130.4    109.5 / 95.4     87.2 / 76.3
+=====  ===============  ===============  ===============
+
+The models hold the derates in their arcs, so the chip must not derate
+the block instance again. They are scalar at the budgets' BUFx4 drive
+and 10 fF load. Only the func mode is modelled. In shift the scan, core
+and APB ports are timed against ``tck`` with 8.0 ns budgets, and in
+capture the core ports keep their func budgets against the pulses of
+the controller, as section 6 and the mode constraints give them, so
+the chip applies those budgets at the pins itself.
 
 2. Pins
 =======

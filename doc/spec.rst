@@ -745,7 +745,11 @@ below a 125 um trunk, at 30 to 45 ps each, so the core insertion is
 bounded at 560 ps rather than the 400 ps first planned. With 5% OCV on
 the branches that two registers do not share, this costs a core path up
 to 28 ps of setup, which the budgets of section 11 carry. The skew bound
-stays at 60 ps, and the tree of run 18 misses it (105 ps).
+stays at 60 ps. The trees of runs 18 and 20 missed it (105 and 150 ps),
+because macro pins hung on branch nets slowed those branches. The tree
+described above reads 478 to 522 ps of insertion, 44 ps of skew and a
+macro lead of 51 ps on the routed block of run 24, with the block's own
+extraction.
 
 The macro clock pins are clocked about 50 ps ahead of the core
 register tree. A register-to-macro path then needs only about 13 ps of

@@ -223,19 +223,39 @@ exist at that stage. The commit is the one whose files made the run.
      - --
      - 0 (deck)
      - SIGNOFF PASS: 29 passed, record included
+   * - 23
+     - tree stage and global route, working copy
+     - 41b9c80
+     - 0 (-20.8 before repair)
+     - 0
+     - 0
+     - 0
+     - --
+     - 18,255 um2; core skew 44 ps at global route
+   * - 24
+     - make signoff from an empty build folder; routed, closing repair stopped (DRT-1231)
+     - 41b9c80 to 6f0f3a2
+     - +22.4 (routed, before repair)
+     - --
+     - -59.5 (before repair)
+     - 0
+     - 0 router markers
+     - core skew 44 ps, insertion 478 to 522 ps, macro lead 51 ps (routed)
 
 Runs 05 to 07 time the flow SDC alone, with placement or global-route
 parasitics, at SS and FF, so "0 or better" is the flow's own view and
 not a sign-off figure; so are the rows marked "flow view". Runs 10, 12,
 14 and 15 are whole runs of the sign-off command, whose slack is the
 worst over the four modes at SS, TT and FF (setup in func at SS, hold
-in shift at SS), with TNS the worst mode's total. Five records in this
+in shift at SS), with TNS the worst mode's total. Seven records in this
 folder give cause, diagnosis and outcome: "Run 01 and 02, sizing"
 (cells per unit and the bank count), "Run 03 and 04, placement"
 (floorplan, early IR, placement and a trial global route), "Bench and
 mutant runs" (the functional sign-off runs and the two faults that the
-reset-release checks found), "Run 05 to 07, clock tree and routing" and
-"Run 09 to 15, back end, whole sign-off and closing repair" and "Runs 16
-to 22: closure" (IR model and grid, clock tree, correlated timing).
-signoff.csv holds the figures of run 21, and bist_results.txt the BIST
-run on the final netlist of run 20.
+reset-release checks found), "Run 05 to 07, clock tree and routing",
+"Run 09 to 15, back end, whole sign-off and closing repair", "Runs 16
+to 22: closure" (IR model and grid, clock tree, correlated timing) and
+"Runs 23 and 24: core tree, release" (the redesigned core tree and the
+build from an empty folder). signoff.csv holds the figures of run 21,
+and bist_results.txt the per-macro BIST faults on the final netlist of
+run 20.

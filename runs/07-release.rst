@@ -1,0 +1,130 @@
+.. ==============================================================
+.. 07-release.rst  Runs 23 and 24, core tree and release build
+.. ==============================================================
+
+===================================
+Runs 23 and 24: core tree, release
+===================================
+
+Run 23: core tree from the latency map
+======================================
+
+The clock-tree check on the final views of run 20 failed three items::
+
+    FAIL core_insertion  425 to 575 ps over 10058 registers, at most 560 ps
+    FAIL core_skew       150 ps, at most 60 ps
+    FAIL core_macro_lead macros 2 ps ahead of the registers' mean over 16 pins, 30 to 70 ps
+
+The latency map of run 20 (arrival at SS of every register clock pin,
+with the buffers back to the multiplexer, on the flow's final
+extraction) showed the cause. The within-leaf spread of the 362 leaves
+is at most 11 ps, so the skew lies between leaves. All 150 registers
+later than 550 ps hang on five leaves of one branch buffer, whose net
+drove 98 um of wire at 189 ps of slew. The eight branch nets on which
+the tree stage had hung the 16 macro clock pins all had 56 to 189 ps of
+slew, and their leaves were the latest of the tree. The earliest
+registers, 425 to 440 ps, sat behind the reload buffer's clock gates,
+each of which had a BUFx12 ahead of it from the gate-delay step, with
+one leaf still 30 ps early against the gate's other leaves.
+
+Two changes followed in flow/cts.tcl:
+
+- Each macro gets a branch of its own from the root of the free-running
+  tree: a chain of BUFx12 at most 40 um apart on the line to its clock
+  pin, padded at its start with BUFx12 up to 50 ps before the
+  registers' mean. The tree's nets carry no macro load. A first trial
+  that put one buffer per macro on the nearest tree net missed the
+  target by -104 to +110 ps, since the long wires were estimated
+  poorly, and loaded the tree's upper nets.
+- The delays ahead of clock gates are replaced by a leaf balance. Each
+  leaf whose registers arrive more than 20 ps before the 97th
+  percentile of the register arrivals gets BUFx12 between its driver
+  and its registers, in up to three measured rounds. A first buffer
+  gains only about 10 ps, because it also unloads the leaf driver.
+
+The tree stage now reports::
+
+    Leaf balance: register arrival 425.8 to 557.6 ps, reference 515.0 ps
+    Leaf balance: 107 buffers, register latency 494.8 to 557.6 ps, 1% at 495.8, 99% at 520.6
+    Core registers: 10067, mean arrival 506.4 ps, macro target 456.4 ps
+    Port registers: 554, outside 30.0 ps of the mean: 0
+
+The 557.6 ps are the pulse controller's nine flops on the ``clk`` tree,
+which the core figures leave out. The idea was judged at global route
+in a working copy, with the clock-tree check reading the parasitics of
+the global routes, against the same check on run 20's global route.
+
+==================================  ================  ================
+Figure (SS, global-route estimate)  Run 20 tree       Run 23 tree
+==================================  ================  ================
+Core insertion                      462 to 611 ps     514 to 557 ps
+Core skew                           149 ps            44 ps
+Macro lead over register mean       3 ps              58 ps
+Hold at the tree stage, SS / FF     -86.5 / -70.8 ps  -64.2 / -46.2 ps
+Setup at global route, unrepaired   -30.7 ps          -20.8 ps
+Setup and hold after repair         0 / 0             0 / 0
+Cell area after global route        18,277 um2        18,255 um2
+==================================  ================  ================
+
+The global-route estimate reads the insertion of run 20 36 ps later
+than its final extraction did (611 against 575 ps), so the 557 ps of
+run 23 leaves more margin to the 560 ps bound than it seems. The change
+was committed (41b9c80) and taken to GDS by run 24.
+
+Run 24: make signoff from an empty build folder
+===============================================
+
+Commit 41b9c80 was cloned into a new folder, with ``build/`` linked to
+an empty cache folder, and ``make signoff`` was started there. The
+stages up to the tree reproduced the working copy's run 23 line for line
+(the same leaf balance, macro leads and global-route slack). Detailed
+routing ended with 0 violations in 60 minutes, and the clock-tree check
+on the routed database, with the closing repair's first extraction,
+already passed every item::
+
+    PASS core_insertion  478 to 522 ps over 10058 registers, at most 560 ps
+    PASS core_skew       44 ps, at most 60 ps
+    PASS core_macro_lead macros 51 ps ahead of the registers' mean over 16 pins, 30 to 70 ps
+
+Before the closing repair, setup at SS was +22.4 ps in func, capture and
+mbist, against +5.5 ps on run 20's tree, and hold misses were of the
+same size as run 20's (-59.5 ps in capture at SS, -496 ps at the shift
+heads). The closing repair then stopped in its detailed routing::
+
+    [ERROR DRT-1231] Pin g_bank\[1\].u_bank.cme_data\[147\]$_DFF_P_/SE does not have access point
+    Error: eco.tcl, 330 DRT-1231
+
+Three changes to flow/eco.tcl were each taken through the closing
+repair in the same checkout, with ``git pull`` and ``make signoff``,
+which found every earlier stage unchanged by content and started at the
+repair:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Change (commit)
+     - Outcome
+   * - Reroute the signal nets of the cells within 1 um of each new or
+       resized cell, and within 3 um after a stop (62f5bf3)
+     - DRT-1231 on the same pin, and again after the 3 um fallback
+   * - Keep one site free beside each new or resized cell (bfb3667)
+     - DRT-1231 on the same pin
+   * - After a stop, read the pins named in the log, remove the wires of
+       their cells' signal nets and route again, up to four times
+       (6f0f3a2)
+     - the first routing stopped on the pin, 4 nets lost their wires, and
+       routing started again
+
+The pin is an SE pin of a register with no new cell beside it, and
+neither a new neighbour nor a rerouted neighbour explains the stop. The
+repair's first 20 minutes (extraction, the mode sessions and 477 hold
+and repair cells) repeat at each attempt, and each routing attempt stops
+about seven minutes in. The last attempt had not ended when this record
+was written, so run 24 has no final views, no sign-off run and no own
+checks on the final netlist yet. The block's released figures therefore
+stay those of run 20 (commit 4fc3473).
+
+Nothing in the tree stage depends on the repair: the clock-tree check
+above was run on run 24's routed database with the repair's own first
+extraction (build/eco/before.spef), before any repair cell existed.

@@ -11,59 +11,64 @@ March C- memory BIST and an IEEE 1149.1 TAP.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the final database of run 20 (commit 4fc3473, `make final`,
-then `make picture PICTURE_FROM=build/final/layout.png`): the macro
-outlines and the routed clock nets, with the core clock entering at the
-`clk` pin on the south edge. Data macros lie along the north edge, check
-macros below them, staging macros in the south band, and the APB, TAP
+The picture is the final GDS of run 20 (commit 4fc3473), drawn by `make
+picture`: the standard-cell rows in blue (M1), the M5 routing in red, and
+the SRAM macros dark with their names, since their GDS views are empty.
+The four data macros lie along the north edge, the four check macros
+below them, the four staging macros in the south band, and the APB, TAP
 and scan pins on the west edge.
 
-**Status: the sign-off command ends SIGNOFF PASS (run 22); the design
-is not yet signed off**, since the project's own clock-tree check fails
-(see below). The block is routed to GDS. The whole sign-off run in all
-four modes at SS, TT and FF (run 21, on the views of run 20) passed
-every item of every check. With the rows that no longer failed taken out
-of the pending list, the same run on the same views (run 22) ends
-**SIGNOFF PASS**: 29 checks passed, record included, and five are not
-applicable. The views came from stage-by-stage runs in the working
-build, each stage rebuilt from committed files; one `make signoff` from
-a clean checkout has not yet been run on this commit. The RTL is frozen
-(block specification, section 12.5).
+**Status: the sign-off command ends SIGNOFF PASS on the views of run 20
+(run 22, commit 73814f1, design of commit 4fc3473); the design is not
+signed off**, because the project's own clock-tree check fails on that
+tree, and no `make signoff` from a clean checkout has completed on any
+commit. The core tree was redesigned (commit 41b9c80): on the routed
+database of run 24, built from an empty build folder, the clock-tree
+check passes every item, but that run's closing repair stops in
+detailed routing on one pin (DRT-1231), so the current commit's `make
+signoff` does not reach the final views yet (runs/07-release.rst).
+The hand-off views are built and read back from the final database of
+run 20. Release 1.0 is not cut. The RTL is frozen (block specification,
+section 12.5).
 
 ## Targets and results
 
 Each target of the Didgeridoo-RU requirements is given against its
-measured result, with the run that made it. The layout figures come from
-run 20 and the sign-off figures from run 21, both made from the files of
-commit 4fc3473, and the verdict from run 22, which adds only the empty
-pending list; runs/README.rst lists every run and its commit. Slack,
-power and IR figures rest on the kit's typical-only SRAM views, and IR on
-the limits' added SRAM power, so they are estimates.
+measured result, with the run and the commit of the files that made it;
+runs/README.rst lists every run. Slack, power and IR figures rest on the
+kit's typical-only SRAM views, and IR on the limits' added SRAM power, so
+they are estimates.
 
-| Target | Required | Measured | Run |
+| Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, every mode at SS and FF | 850 MHz (1.176 ns) | worst setup +2.9 ps (func, capture and mbist at SS), +503.8 ps in shift; worst hold +2.4 ps outside shift (FF), +1.6 ps in shift (FF) | run 21 |
-| Setup and hold uncertainty | 35 ps, 8 ps | in every mode SDC; sdc check passes | run 21 |
-| Port budgets | 590/650 ps in, 530/470 ps out, APB 4 ns, TAP and scan 8 ns | in every mode SDC; sdc and constrained pass; port skew check passes | run 21 |
-| Core rectangle and utilization | about 1.6:1 at 56% | 225.5 x 140.4 um, 1.606:1; 56.2% at floorplan, 57.5% final | `make checks`, run 20 |
-| Die area (outline at RTL freeze) | at most 33,300 um2 | 33,260 um2 | run 21 |
-| Static IR drop per rail | at most 3% | VDD 1.86%, VSS 1.94% at 67.8 mW (estimate) | run 21 |
-| SLVT share | at most 28% of cells | 0.1% (54 of 77,767 cells) | `make checks`, run 20 |
-| Chain lengths | within one flop | 16 chains of 634 and 635 flops; flush and pattern seen through every chain of the final netlist | `make checks`, run 20 |
-| Shift at 50 MHz | closed | setup +503.8 ps at SS; hold +20.8 ps at SS and +1.6 ps at FF; every branch change of every chain at least +23.9 ps at SS and +2.4 ps at FF (`make shift-hops`) | run 21, run 20 |
-| Clock trees at SS (block specification, section 10) | core insertion at most 560 ps, skew at most 60 ps, SRAM clocks 30 to 70 ps early | core 425 to 575 ps, skew 150 ps, SRAM clocks 2 ps early on average (all open); APB 145 to 150 ps, TAP 146 to 176 ps | `make checks`, run 20 |
-| Clock-pin slew | at most 60 ps at TT | 48.5 ps worst | run 21 |
-| BIST on every macro | passes on the final routed netlist | 12 of 12 pass, and each planted fault is flagged (runs/bist_results.txt) | `make checks`, run 20 |
-| DRC, LVS, routing | clean | DRC: 0 judged markers in the 69 of 345 windows that the deck ran on (markers in 16 rules that stock blocks also break are not judged; the SRAMs are black boxes); LVS clean; 0 router markers, no open or short | run 21 |
-| Line updates | at least 2,000 per kcycle | 2001 | run 21 |
-| Cells | about 50,000 (sign-off ceiling 100,000) | 74,842 after synthesis, 77,767 final | run 21, run 20 |
+| Core clock, every mode at SS and FF | 850 MHz (1.176 ns) | worst setup +2.9 ps (func, capture and mbist at SS), +503.8 ps in shift; worst hold +2.4 ps outside shift (FF), +1.6 ps in shift (FF) | run 21, 4fc3473 |
+| Setup and hold uncertainty | 35 ps, 8 ps | in every mode SDC; sdc check passes | run 21, 4fc3473 |
+| Port budgets | 590/650 ps in, 530/470 ps out, APB 4 ns, TAP and scan 8 ns | in every mode SDC; sdc and constrained pass; port skew check passes | run 21, 4fc3473 |
+| Core rectangle and utilization | about 1.6:1 at 56% | 225.5 x 140.4 um, 1.606:1; 56.2% at floorplan, 57.5% final | run 20, 4fc3473 |
+| Die area (outline at RTL freeze) | at most 33,300 um2 | 33,260 um2 | run 21, 4fc3473 |
+| Static IR drop per rail | at most 3% | VDD 1.86%, VSS 1.94% at 67.8 mW (estimate) | run 21, 4fc3473 |
+| SLVT share | at most 28% of cells | 0.1% (54 of 77,767 cells) | run 20, 4fc3473 |
+| Chain lengths | within one flop | 16 chains of 634 and 635 flops; flush and pattern through every chain of the final netlist, also driven from the STIL description | run 20, 4fc3473 |
+| Shift at 50 MHz | closed | setup +503.8 ps at SS; hold +20.8 ps at SS and +1.6 ps at FF; every branch change of every chain at least +23.9 ps at SS and +2.4 ps at FF (`make shift-hops`) | run 21, run 20, 4fc3473 |
+| Launch-on-capture | two core-clock pulses from the pulse controller | two pulses one period apart at every enabled register clock net, count 2 in SCAN_CTRL, and the unloaded state equal to the scan-inserted netlist's capture bit by bit (`make loc`, zero delay) | run 20, 4fc3473 |
+| Clock trees at SS (block specification, section 10) | core insertion at most 560 ps, skew at most 60 ps, SRAM clocks 30 to 70 ps early | run 20 tree: core 425 to 575 ps, skew 150 ps, SRAM clocks 2 ps early (all fail). Redesigned tree, routed database before the closing repair: core 478 to 522 ps, skew 44 ps, SRAM clocks 51 ps early (all pass) | run 20, 4fc3473; run 24, 41b9c80 |
+| Clock-pin slew | at most 60 ps at TT | 48.5 ps worst | run 21, 4fc3473 |
+| BIST on every macro | passes on the final routed netlist | 12 of 12 pass, and a stuck-at 1 and a stuck-at 0 planted in each macro are each flagged on that macro alone (runs/bist_results.txt) | run 20, 4fc3473 |
+| DRC, LVS, routing | clean | DRC: 0 judged markers in the 69 of 345 windows that the deck ran on (markers in 16 rules that stock blocks also break are not judged; the SRAMs are black boxes); LVS clean; 0 router markers, no open or short | run 21, 4fc3473 |
+| Line updates | at least 2,000 per kcycle | 2001 | run 21, 4fc3473 |
+| Cells | about 50,000 (sign-off ceiling 100,000) | 74,842 after synthesis, 77,767 final | run 21, 4fc3473 |
 
 The function group of the sign-off command passes: eleven bench runs,
 98.3% of lines and 95.3% of branches covered, 30 of 30 mutants (20 of 20
-in control logic) caught, and the bench passing on the synthesized and the
-final netlist from three random starts and from all ones (gatesim). The
-Murphi message model (1.0 million states) and pipeline model (130
-thousand states) find no error.
+in control logic) caught. Its gate-level check (gatesim) runs the same
+eleven testbench runs on the synthesized netlist and on the final
+netlist as sign-off exports it from the final database (identical to
+build/final/didgeridoo_ru.v), each from three random starts and from
+all ones. The TAP run among them reads IDCODE, shifts BYPASS under four
+instruction codes, writes and reads SCAN_CTRL, and starts BIST and reads
+its status, clean, with a start refused outside core reset and with
+faults planted in three macros. The Murphi message model (1.0 million
+states) and pipeline model (130 thousand states) find no error.
 
 ## What is closed and what is open
 
@@ -74,67 +79,76 @@ Closed, at the commits named in runs/README.rst:
 - the testbench and reference model, passing under the sign-off command
   with coverage and mutants, on the RTL and on both netlists;
 - the two Murphi models (`make model`);
-- constraints for func, shift, capture and mbist, with the BIST
-  multiplexers held by case analysis in func and mbist;
-- the back end to GDS: synthesis, floorplan, scan swap and stitching,
-  power grid, placement, clock trees, global and detailed routing, a
-  scripted closing repair on the routed database (flow/eco.tcl) and the
-  final views;
+- constraints for func, shift, capture and mbist;
+- the back end to GDS of run 20 and its whole sign-off run, every item
+  of every check passing (run 21) and SIGNOFF PASS (run 22);
 - the flow's own timing agrees with sign-off's within 0.7 ps in every
-  mode at SS and FF (runs/, "Runs 16 to 22"), since the flow now reads
-  sequential views whose clock gates keep their rising arc under case
-  analysis, as sign-off does;
-- static IR drop at most 3% on both rails, with the power model of the
-  block specification, section 9.3, and an early analysis at the
-  floorplan with the same views and feed points (`make early-ir`);
-- setup and hold in every mode at SS, TT and FF, shift included, and
-  clock-pin slew at TT;
-- the whole sign-off run: every item of lock, design, bench, coverage,
-  mutants, gatesim, size, equiv, rtl, structure, crossings, placement,
-  macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack,
-  clocks, electrical, sdc, constrained, exceptions and goals (run 21), and
-  record (run 22);
-- the own checks on the final netlist: scan flush and pattern through all
-  16 chains, chain balance (634 and 635 flops), four-state reset, SLVT
-  share, core shape, BIST on all 12 macros, and the proof of the shift
-  hold exception (every SE pin of the 10,145 scan flops is 1 under the
-  shift constraints, and the SDFH function ignores D when SE is 1).
+  mode at SS and FF (runs/, "Runs 16 to 22");
+- static IR drop at most 3% on both rails, with an early analysis at the
+  floorplan on the same power model (`make early-ir`);
+- the own checks on the final netlist of run 20, except the clock-tree
+  check: scan flush and pattern through all 16 chains, chain balance,
+  four-state reset, SLVT share, core shape, BIST, and the proof of the
+  shift hold exception;
+- the hand-off views of run 20's final database, each read back and
+  each check failing on its bad case (`make views`, `make
+  views-cases`): GDS, LEF abstract, Liberty models at SS, TT and FF
+  (every port within 5 ps of the flat block at the top), netlists with
+  and without physical cells, SPEF and SDC;
+- the test access of run 20's final netlist: the chain-order file traced
+  in the database, the STIL description and the scan shift driven from
+  it (`make test-access`), the launch-on-capture run (`make loc`) and
+  the per-macro BIST faults with the results file (`make bist-faults`);
+- a redesigned core tree (macro clocks on branches of their own, leaf
+  balance) that passes the clock-tree check at global route (run 23)
+  and on the routed, extracted database of run 24.
 
 Open:
 
-- the own clock-tree check fails against the plan of the block
-  specification, section 10: core insertion 425 to 575 ps (bound 560 ps,
-  itself re-derived from the built tree's stages in place of the first
-  plan's 400 ps), core skew 150 ps (bound 60 ps) and the SRAM clocks 2 ps
-  ahead of the registers' mean (plan 30 to 70 ps). The SRAM pins hang on
-  taps chosen in the tree stage's estimate, and the wire to each macro's
-  west edge adds up to 60 ps. Hold at the SRAM inputs is met by hold
-  cells instead (142 of 1,740 macro input pins have them). Which branches
-  make the spread of run 20 has not been read;
-- the hand-off views LEF abstract, Liberty timing model and test-access
-  description are not built (integration notes, section 9);
+- the design is not signed off: the clock-tree check fails on the tree
+  of run 20, the only tree with a whole sign-off run;
+- run 24 (`make signoff` from an empty build folder, the redesigned
+  tree) stops in the closing repair's detailed routing with DRT-1231 on
+  the SE pin of `g_bank[1].u_bank.cme_data[147]`. Rerouting the
+  neighbours of new cells and padding new cells by one site did not
+  help; the repair now reroutes the nets of any cell the router names
+  and retries, and that attempt had not ended at this commit;
+- no `make signoff` from a clean checkout has completed, so release 1.0
+  is not cut, and `signoff run --release` has not been run;
+- sixteen chain heads get hold cells from fixed per-cell delays, since
+  the closing repair's own constraints give no hold path from the scan
+  ports; the shift hop report reads them at +75.9 ps (SS) and +37.8 ps
+  (FF);
+- the STIL description shifts with a 30% high `tck` to keep the port
+  budgets, while the shift constraints time a 50% `tck`; its half-cycle
+  paths (the lockup latch and TDO) are not timed at 30%. No tool outside
+  the project has read the STIL file, and it holds a chain test only;
+- the launch-on-capture run and the BIST runs are zero-delay, two-state
+  simulations; no SDF is written;
+- the Liberty models are written by the project's own script, since
+  OpenSTA's write_timing_model drops the derates and the early arcs; the
+  arcs are scalar, and only OpenSTA has read them. The LEF abstract has
+  not been read by a chip-level router. The three SPEF files hold the
+  same values, as the kit has one set of extraction rules;
+- the results file of `make bist-faults` is named with the newest commit
+  that touched the flow, not with the commit that built the database;
+  the copy in runs/ was made with that commit given by hand;
 - the cell count is about 55% over the estimate: 74,842 after synthesis
-  and 77,767 final against about 50,000 (runs/, "Run 01 and 02, sizing");
+  and 77,767 final against about 50,000;
 - a lost `cmp_valid` strobe is not detected by the block (review row M1);
 - the throughput figure sits exactly on its ceiling of 2,000;
-- sixteen chain heads get hold cells from fixed per-cell delays, since
-  the closing repair's own constraints bound the scan ports by a maximum
-  delay alone and give it no hold path to time them; the shift hop report
-  reads them at +75.9 ps (SS) and +37.8 ps (FF);
 - the early IR analysis errs high (3.67% and 3.82% against sign-off's
-  1.86% and 1.94%), since it puts a mean toggle rate on every register;
-- the bad case of the clock-tree check on the core leaf fails for core
-  skew, which the final design also fails; a second case on an APB leaf,
-  which the clean tree passes, fails for APB skew;
+  1.86% and 1.94%);
 - the DRC deck of the sign-off command ran on 69 of the die's 345
   windows, not on the whole die;
+- CI takes about 31 minutes against the 20-minute aim;
 - scripts/shift_hops.tcl repeats the clock-root walk of
   scripts/chain_balance.tcl and the session set-up of flow/mode_sta.tcl.
 
-Every bad case in tests/cases fails its check for the item it names
-(`make checks-cases`, last run in full on the final views of run 13). Of
-the two cases added since, the shift-exception case was run on the final
-views of run 13 and the APB-leaf case on the routed database of run 18.
+Every bad case in tests/cases fails its check for the item it names.
+`make checks-cases` was last run in full on the final views of run 13;
+the cases added since were each run on run 20's views (or run 18's for
+the APB-leaf case of the clock-tree check).
 
 ## Building and testing
 
@@ -145,29 +159,45 @@ The test command, which CI runs through `.ci/run`, is:
 It runs `signoff run signoff/didgeridoo_ru.toml --only
 lock,design,bench,coverage,mutants`, the flow through placement,
 `signoff run --early` on the placed database and the floorplan and scan
-check, which must also refuse the bad cases in tests/cases. It took 24
-minutes in a fresh clone on this machine.
+check, which must also refuse the bad cases in tests/cases. It took 31
+minutes in a fresh clone of commit 98db0ab on this machine, beside a
+full build.
 
-`make signoff` builds everything from a clean checkout to GDS (about 3 h
-at 8 threads, 12 for detailed routing, which with the closing repair's
-second routing takes most of it), runs the early IR analysis
+`make signoff` builds everything from a clean checkout to GDS (about
+3 to 4 hours at 8 threads, 12 for detailed routing, which with the closing
+repair's second routing takes most of it), runs the early IR analysis
 (`make early-ir`), the whole `signoff run` into build/signoff/full, the
-own checks (`make checks`, with `make checks-cases` for their bad cases)
-and the shift hop report (`make shift-hops`). The stages are `make
-synth`, `floorplan`, `place`, `cts`, `route`, `eco` and `final`;
-`make early`, `make check-floorplan`, `make model` (the Murphi models,
-outside CI) and `make picture` complete the set. The flow reads run-time
-copies of the kit's sequential views, written into build/lib by
-flow/clock_gate_views.sh. Every
-stage is rebuilt from committed files when the content of its inputs
-changes. `build/` holds every result and may be a link to a cache
-folder.
+own checks (`make checks`) and the shift hop report (`make shift-hops`).
+`make views` then writes and reads back the hand-off views into
+build/views: GDS, LEF abstract, Liberty timing models, netlists, SPEF
+and SDC (doc/integration.rst, section 9). `make checks-cases` and `make
+views-cases` run every bad case in tests/cases, each of which must fail
+its check for the item it names.
+
+| Target | What it runs |
+|---|---|
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | the stages of the flow, each rebuilt when the content of its inputs changes |
+| `make early`, `make check-floorplan` | `signoff run --early` and the floorplan check on the placed database |
+| `make early-ir` | static IR at the floorplan with sign-off's power model |
+| `make checks` | scan flush, chain balance, four-state reset, SLVT share, core shape, clock trees, BIST, shift exception, per-macro BIST faults, STIL-driven shift and launch-on-capture on the final netlist |
+| `make test-access` | chain-order file and STIL description, and the scan shift driven from that STIL |
+| `make loc` | launch-on-capture on the final netlist against the scan-inserted netlist |
+| `make bist-faults` | BIST with a stuck bit planted in each macro in turn, and the results file |
+| `make timing-model` | Liberty models at SS, TT and FF, timed at the top against the flat block |
+| `make shift-hops` | worst shift hold at every branch change of every chain |
+| `make model` | the Murphi message and pipeline models |
+| `make picture` | the README picture |
+
+The flow reads run-time copies of the kit's sequential views, written
+into build/lib by flow/clock_gate_views.sh. `build/` holds every result
+and may be a link to a cache folder.
 
 The project needs these tools, installed on the machine: the `signoff`
 command (the project's sign-off; only SIGNOFF PASS is signed off),
-OpenROAD-flow-scripts at `$FLOW_HOME` with OpenROAD and Yosys, the ASAP7 kit
-at `$PDK_ROOT/asap7`, Verilator 5, Icarus Verilog, KLayout, rumur (Debian
-package, for `make model`) and ImageMagick's `convert` (for `make picture`).
+OpenROAD-flow-scripts at `$FLOW_HOME` with OpenROAD, OpenSTA and Yosys,
+the ASAP7 kit at `$PDK_ROOT/asap7`, Verilator 5, Icarus Verilog,
+KLayout with its Python module, Python 3, rumur (Debian package, for
+`make model`) and ImageMagick's `convert` (for `make picture`).
 
 ## Layout of the repository
 
