@@ -86,6 +86,12 @@ already passed every item::
     PASS core_skew       44 ps, at most 60 ps
     PASS core_macro_lead macros 51 ps ahead of the registers' mean over 16 pins, 30 to 70 ps
 
+On the same database and parasitics, each bad case of the check now
+fails for the fault it plants alone, since the clean tree passes::
+
+    clock_trees_loaded_leaf.tcl      FAIL core_skew  102 ps, at most 60 ps   (and core_insertion, 580 ps)
+    clock_trees_loaded_apb_leaf.tcl  FAIL apb_skew   188 ps, at most 100 ps  (every core item passes)
+
 Before the closing repair, setup at SS was +22.4 ps in func, capture and
 mbist, against +5.5 ps on run 20's tree, and hold misses were of the
 same size as run 20's (-59.5 ps in capture at SS, -496 ps at the shift

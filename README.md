@@ -147,8 +147,10 @@ Open:
 
 Every bad case in tests/cases fails its check for the item it names.
 `make checks-cases` was last run in full on the final views of run 13;
-the cases added since were each run on run 20's views (or run 18's for
-the APB-leaf case of the clock-tree check).
+the cases added since were each run on run 20's views. The two cases of
+the clock-tree check were run again on run 24's routed database, where
+the clean tree passes, and each fails for the fault it plants (core and
+APB skew).
 
 ## Building and testing
 
