@@ -143,7 +143,10 @@ Open:
   windows, not on the whole die;
 - CI takes about 31 minutes against the 20-minute aim;
 - scripts/shift_hops.tcl repeats the clock-root walk of
-  scripts/chain_balance.tcl and the session set-up of flow/mode_sta.tcl.
+  scripts/chain_balance.tcl and the session set-up of flow/mode_sta.tcl;
+  the gate-level benches still repeat their input declarations, whose
+  start values differ, and scripts/bist_faults.tcl repeats the macro
+  table and result lines of scripts/bist_results.tcl (`duplicates`).
 
 Every bad case in tests/cases fails its check for the item it names.
 `make checks-cases` was last run in full on the final views of run 13;
