@@ -120,16 +120,28 @@ repair:
        their cells' signal nets and route again, up to four times
        (6f0f3a2)
      - the first routing stopped on the pin, 4 nets lost their wires, and
-       routing started again
+       the second routing passed it, but ended after 64 iterations with
+       1,459 router markers
 
 The pin is an SE pin of a register with no new cell beside it, and
-neither a new neighbour nor a rerouted neighbour explains the stop. The
-repair's first 20 minutes (extraction, the mode sessions and 477 hold
-and repair cells) repeat at each attempt, and each routing attempt stops
-about seven minutes in. The last attempt had not ended when this record
-was written, so run 24 has no final views, no sign-off run and no own
-checks on the final netlist yet. The block's released figures therefore
-stay those of run 20 (commit 4fc3473).
+neither a new neighbour nor a rerouted neighbour explains the stop. In
+the last attempt the count of 1,459 markers stood from the first pass of
+the second routing to its end, and the router's report gives::
+
+    614 Short    589 Lef58EolKeepOut    151 Metal Spacing
+     68 Lef58SpacingEndOfLine    32 Lef58CutSpacingTable    5 Cut Short
+
+Of these, 126 involve a clock net, whose wires the repair keeps. Whether
+the markers come from the first, stopped routing of the same session or
+from the 7,700 nets unrouted around the new cells was not found. Each
+attempt takes about 20 minutes of extraction, mode sessions and repair
+before its routing, and the last routing took 45 minutes. Run 24
+therefore has no clean final database, no sign-off run and no own
+checks on its final netlist, and the block's released figures stay
+those of run 20 (commit 4fc3473). The next attempt should start from a
+repair that reroutes only the touched nets, as in run 20, and rip up the
+wires of every pin the router names before its first routing, or
+reroute every signal net with the global guides kept.
 
 Nothing in the tree stage depends on the repair: the clock-tree check
 above was run on run 24's routed database with the repair's own first

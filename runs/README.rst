@@ -233,13 +233,13 @@ exist at that stage. The commit is the one whose files made the run.
      - --
      - 18,255 um2; core skew 44 ps at global route
    * - 24
-     - make signoff from an empty build folder; routed, closing repair stopped (DRT-1231)
+     - make signoff from an empty build folder; routed, closing repair stopped (DRT-1231), then left markers
      - 41b9c80 to 6f0f3a2
      - +22.4 (routed, before repair)
      - --
      - -59.5 (before repair)
      - 0
-     - 0 router markers
+     - 0 router markers after routing, 1,459 after the repair
      - core skew 44 ps, insertion 478 to 522 ps, macro lead 51 ps (routed)
 
 Runs 05 to 07 time the flow SDC alone, with placement or global-route

@@ -24,9 +24,10 @@ signed off**, because the project's own clock-tree check fails on that
 tree, and no `make signoff` from a clean checkout has completed on any
 commit. The core tree was redesigned (commit 41b9c80): on the routed
 database of run 24, built from an empty build folder, the clock-tree
-check passes every item, but that run's closing repair stops in
-detailed routing on one pin (DRT-1231), so the current commit's `make
-signoff` does not reach the final views yet (runs/07-release.rst).
+check passes every item, but that run's closing repair first stopped
+in detailed routing on one pin (DRT-1231) and, after three changes,
+ended with 1,459 router markers, so the current commit's `make signoff`
+gives no clean final views yet (runs/07-release.rst).
 The hand-off views are built and read back from the final database of
 run 20. Release 1.0 is not cut. The RTL is frozen (block specification,
 section 12.5).
@@ -108,11 +109,12 @@ Open:
 - the design is not signed off: the clock-tree check fails on the tree
   of run 20, the only tree with a whole sign-off run;
 - run 24 (`make signoff` from an empty build folder, the redesigned
-  tree) stops in the closing repair's detailed routing with DRT-1231 on
-  the SE pin of `g_bank[1].u_bank.cme_data[147]`. Rerouting the
+  tree) stopped in the closing repair's detailed routing with DRT-1231
+  on the SE pin of `g_bank[1].u_bank.cme_data[147]`. Rerouting the
   neighbours of new cells and padding new cells by one site did not
-  help; the repair now reroutes the nets of any cell the router names
-  and retries, and that attempt had not ended at this commit;
+  help. With the nets of the named cell rerouted after the stop, the
+  routing passed the pin but ended with 1,459 router markers (614 of
+  them shorts), whose cause was not found;
 - no `make signoff` from a clean checkout has completed, so release 1.0
   is not cut, and `signoff run --release` has not been run;
 - sixteen chain heads get hold cells from fixed per-cell delays, since
