@@ -4,6 +4,7 @@
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 BACKEND_TCL  := flow/corners.tcl flow/clock_gate_views.sh
+ECO_TCL      := flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl flow/eco_dr.tcl
 
 .PHONY: cts route eco final
 
@@ -42,10 +43,13 @@ route: $(BUILD)/route/$(DESIGN).odb
 # ==============================================================
 
 $(BUILD)/eco/inputs.sha: $(BUILD)/route/$(DESIGN).odb FORCE
-	$(call stamp,$< $(BACKEND_TCL) flow/eco.tcl flow/extract.tcl flow/mode_sta.tcl $(wildcard constraints/*.sdc))
+	$(call stamp,$< $(BACKEND_TCL) $(ECO_TCL) flow/extract.tcl flow/mode_sta.tcl $(wildcard constraints/*.sdc))
 
+# The edits in one session; the routing sessions and the timing after
+# them from a second script that loads no database of its own.
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha
 	$(OPENROAD) flow/eco.tcl > $(@D)/eco.log 2>&1 || { tail -20 $(@D)/eco.log; exit 1; }
+	$(OPENROAD) flow/eco_route.tcl > $(@D)/eco_route.log 2>&1 || { tail -20 $(@D)/eco_route.log; exit 1; }
 
 eco: $(BUILD)/eco/$(DESIGN).odb
 

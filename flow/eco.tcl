@@ -7,108 +7,19 @@
 #   - puts hold cells ahead of each endpoint that misses hold in a mode,
 #     until its own timing shows the deficit covered at both corners;
 #   - repairs slew, capacitance and setup in the flow's view.
-# Only new and resized cells move, and only the nets they touch are routed
-# again. With nothing to repair the database passes through unchanged.
+# Only new and resized cells move, and only the nets they touch lose their
+# wires. The session ends after global route by writing
+# build/eco/unrouted.odb; flow/eco_route.tcl routes it in sessions of
+# their own. With nothing to repair the database passes through unchanged.
 # Upsizing the clock leaves whose sinks see a slow edge was tried in run
 # 11 and made the worst clock-pin slew at TT worse (62.0 to 72.8 ps), so
 # it is not done.
 
-source flow/corners.tcl
+source flow/eco_common.tcl
 
-set modes {func capture mbist shift}
 file mkdir build/eco
-foreach old [glob -nocomplain build/eco/*.txt build/eco/*.spef] { file delete $old }
-
-# Extraction drops the router's patches from the database of the session
-# that runs it, so it runs in a session of its own.
-proc extract {database name} {
-    set ::env(EXTRACT_DB)   $database
-    set ::env(EXTRACT_SPEF) build/eco/$name.spef
-    exec openroad -no_init -exit -threads 8 flow/extract.tcl >& build/eco/extract_$name.log
-}
-
-# Endpoints within this many ps of a hold miss are listed and repaired
-# too: the repair's own routing moved one endpoint of run 18 from
-# +0.1 ps to -0.2 ps at FF.
-set hold_guard 2.0
-
-# Endpoint lists of every mode, one session a mode, side by side
-proc time_modes {database name} {
-    global modes
-    set jobs {}
-    foreach mode $modes {
-        lappend jobs [format {STA_DB=%s STA_SPEF=build/eco/%s.spef STA_SDC=constraints/%s.sdc STA_OUT=build/eco/%s_%s STA_SLACK=%s openroad -no_init -exit -threads 2 flow/mode_sta.tcl > build/eco/sta_%s_%s.log 2>&1 &} \
-            $database $name $mode $name $mode $::hold_guard $name $mode]
-    }
-    exec sh -c "[join $jobs \n]\nwait"
-    foreach mode $modes {
-        foreach corner {slow fast} {
-            foreach check {setup hold} {
-                if {![file exists build/eco/${name}_${mode}_${corner}_$check.txt]} {
-                    utl::error FLW 43 "timing of mode $mode wrote no $corner $check list, see build/eco/sta_${name}_$mode.log"
-                }
-            }
-        }
-    }
-}
-
-# Endpoint and slack (ps) of each line of a list that report_checks wrote
-# with -format end, every endpoint below the guard. A line that ends in a slack but cannot be read stops
-# the stage, so no miss is dropped.
-proc read_misses {file} {
-    set misses {}
-    set handle [open $file]
-    while {[gets $handle line] >= 0} {
-        if {![regexp {\((VIOLATED|MET)\)\s*$} $line]} continue
-        if {![regexp {^(\S+)\s.*\s(-?[0-9.]+)\s+\((VIOLATED|MET)\)\s*$} $line -> endpoint slack]} {
-            utl::error FLW 40 "unread line in $file: $line"
-        }
-        lappend misses $endpoint $slack
-    }
-    close $handle
-    return $misses
-}
-
-# Misses by mode and corner, printed, and the hold deficits of each endpoint
-proc summarize {name} {
-    global modes
-    set deficits {}
-    set total 0
-    foreach mode $modes {
-        foreach corner {slow fast} {
-            foreach check {setup hold} {
-                set listed [read_misses build/eco/${name}_${mode}_${corner}_$check.txt]
-                set count 0
-                set worst 0.0
-                foreach {endpoint slack} $listed {
-                    if {$slack < 0} { incr count }
-                    set worst [expr {min($worst, $slack)}]
-                    if {$check eq "hold"} {
-                        set key $endpoint,$corner
-                        if {![dict exists $deficits $key] || [dict get $deficits $key] < -$slack} {
-                            dict set deficits $key [expr {-$slack}]
-                        }
-                    }
-                }
-                incr total $count
-                puts [format "%-7s %-8s %-5s %-5s misses %5d, worst %8.1f ps" $name $mode $corner $check $count $worst]
-            }
-        }
-    }
-    return [list $total $deficits]
-}
-
-# Worst slack of every mode, corner and check in the flow's own timing
-proc print_worst {name} {
-    global modes
-    foreach mode $modes {
-        set file [open build/eco/${name}_${mode}_worst.txt]
-        while {[gets $file line] >= 0} {
-            lassign $line corner check slack
-            puts [format "%-7s worst: %-8s %-5s %-5s %8.1f ps" $name $mode $corner $check $slack]
-        }
-        close $file
-    }
+foreach old [glob -nocomplain build/eco/*.txt build/eco/*.spef build/eco/*.odb build/eco/*.rpt build/eco/route_*.log] {
+    file delete $old
 }
 
 extract build/route/$design.odb before
@@ -295,7 +206,8 @@ puts "ECO: [llength $moved] new or resized cells"
 
 # A hold cell placed against a register left its SE pin without an
 # access point for the router (DRT-1231 in run 24), so new and resized
-# cells keep one site free on each side.
+# cells keep one site free on each side. That alone did not prevent the
+# stop; flow/eco_route.tcl handles the pins that still have none.
 set_placement_padding -instances [lmap name $moved { get_cells $name }] -left 1 -right 1
 detailed_placement
 foreach inst [$block getInsts] {
@@ -321,48 +233,6 @@ foreach net [$block getNets] {
         dict set touched $name 1
     }
 }
-# The router computes no access point for a pin whose net is already
-# routed, and stopped with DRT-1231 on such a pin beside a new hold cell,
-# once a repair of that area ripped its net up. The signal nets of the
-# cells within 1 um along the row of every new or resized cell, and in
-# the rows just above and below, are therefore routed again as well. Clock nets keep their wires, so the tree stays as it was timed.
-proc neighbour_nets {names reach} {
-    global block dbu
-    set margin [expr {round($reach * $dbu)}]
-    set rise   [expr {round(0.1 * $dbu)}]
-    set bins {}
-    foreach name $names {
-        set box [[$block findInst $name] getBBox]
-        set x0 [expr {([$box xMin] - $margin) / (5 * $dbu)}]
-        set x1 [expr {([$box xMax] + $margin) / (5 * $dbu)}]
-        set y0 [expr {([$box yMin] - $rise) / (5 * $dbu)}]
-        set y1 [expr {([$box yMax] + $rise) / (5 * $dbu)}]
-        for {set x $x0} {$x <= $x1} {incr x} {
-            for {set y $y0} {$y <= $y1} {incr y} {
-                dict lappend bins $x,$y [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $rise}] \
-                                            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $rise}]]
-            }
-        }
-    }
-    set nets {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isFiller] || [[$inst getMaster] isBlock]} continue
-        set box [$inst getBBox]
-        set key [expr {[$box xMin] / (5 * $dbu)}],[expr {[$box yMin] / (5 * $dbu)}]
-        if {![dict exists $bins $key]} continue
-        foreach area [dict get $bins $key] {
-            lassign $area ax0 ay0 ax1 ay1
-            if {[$box xMax] < $ax0 || [$box xMin] > $ax1 || [$box yMax] < $ay0 || [$box yMin] > $ay1} continue
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} { dict set nets [$net getName] 1 }
-            }
-            break
-        }
-    }
-    return [dict keys $nets]
-}
-
 proc unroute {names} {
     global block
     foreach name $names {
@@ -370,54 +240,14 @@ proc unroute {names} {
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
 }
-
-foreach name [neighbour_nets $moved 1.0] { dict set touched $name 1 }
 unroute [dict keys $touched]
 puts "ECO: [dict size $touched] nets routed again"
 
 global_route -end_incremental
 global_connect
 
-# Should the router still stop on a pin, the nets of that pin's cell lose
-# their wires too, so that the router computes its access points afresh,
-# and routing starts again. The router names the pin only in the log.
-set log build/eco/eco.log
-for {set attempt 1} {$attempt <= 4} {incr attempt} {
-    if {![catch {detailed_route -output_drc build/eco/drc.rpt -drc_report_iter_step 10 -verbose 1} message]} break
-    set stream [open $log]
-    set pins {}
-    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} [read $stream]] { dict set pins $pin 1 }
-    close $stream
-    set nets {}
-    foreach pin [dict keys $pins] {
-        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-        if {$inst eq "NULL" || $attempt == 4} { error "ECO: detailed routing stopped: $message" }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} { lappend nets [$net getName] }
-        }
-    }
-    if {![llength $nets]} { error "ECO: detailed routing stopped: $message" }
-    unroute [lsort -unique $nets]
-    puts "ECO: detailed routing stopped ($message); [llength [lsort -unique $nets]] nets of the cells named routed again"
-}
-global_connect
-write_db build/eco/$design.odb
-
-# ==============================================================
-# Result
-# ==============================================================
-
-set markers 0
-set file [open build/eco/drc.rpt]
-while {[gets $file line] >= 0} {
-    if {[string match "violation type:*" [string trim $line]]} { incr markers }
-}
-close $file
-puts "ECO: router markers after the last pass: $markers"
-
-extract build/eco/$design.odb after
-time_modes build/eco/$design.odb after
-summarize after
-
-print_worst after
+# Detailed routing runs in sessions of its own (flow/eco_route.tcl): in
+# run 24 a second detailed_route in the session whose first one had
+# stopped with DRT-1231 ended with 1,459 markers that no pass changed.
+write_db build/eco/unrouted.odb
+puts "ECO: edits written to build/eco/unrouted.odb"
