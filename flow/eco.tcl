@@ -116,7 +116,8 @@ foreach bterm $bare_ports {
 
 # Hold cells. Each endpoint takes HB4xp67 cells one at a time until the
 # hold slack that this session reads at the endpoint has grown by its
-# deficit in the mode timing, plus a margin, at both corners. The mode
+# deficit in the mode timing, plus a margin, at both corners, and the last
+# of them is then made as small as that allows. The mode
 # timing and this session read the same parasitics, so the added delay is
 # the one that the mode sessions will see.
 set hold_cell   HB4xp67_ASAP7_75t_L
@@ -132,6 +133,15 @@ proc hold_slack {target corner} {
     set ends [find_timing_paths -to $target -path_delay min -corner $corner -group_path_count 1]
     if {[llength $ends] == 0} { return "" }
     return [get_property [lindex $ends 0] slack]
+}
+
+# Corners at which the hold slack has not yet grown by the need
+proc short_corners {target need start} {
+    set short {}
+    dict for {corner amount} $need {
+        if {[hold_slack $target $corner] - [dict get $start $corner] < $amount} { lappend short $corner }
+    }
+    return $short
 }
 
 set count 0
@@ -176,12 +186,20 @@ dict for {endpoint need} $needs {
     set cells 0
     set short [dict keys $need]
     while {[llength $short] && $cells < $hold_limit} {
-        insert_buffer -buffer_cell $hold_cell -load_pins $pin -buffer_name eco_hold_$count
+        set last [insert_buffer -buffer_cell $hold_cell -load_pins $pin -buffer_name eco_hold_$count]
         incr count
         incr cells
-        set short {}
-        dict for {corner amount} $need {
-            if {[hold_slack $target $corner] - [dict get $start $corner] < $amount} { lappend short $corner }
+        set short [short_corners $target $need $start]
+    }
+    # The last cell becomes the smallest HB cell that still covers the
+    # need at both corners. With HB4xp67 alone, run 24's one cell ahead of
+    # u_reload.rld_last gave +34 ps at FF for a need of 21 ps, and cost
+    # the 80 ps at SS by which that endpoint then missed setup by 1 ps.
+    if {$cells > 0 && ![llength $short]} {
+        foreach smaller [lrange $hold_cells 0 end-1] {
+            replace_cell $last $smaller
+            if {![llength [short_corners $target $need $start]]} break
+            replace_cell $last $hold_cell
         }
     }
     set added [lmap corner [dict keys $need] {
@@ -192,7 +210,9 @@ dict for {endpoint need} $needs {
 }
 
 repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -setup_margin 2 -max_utilization 80
+# A margin of 2 ps left u_reload.rld_last 1 ps short at SS once routed
+# (run 24); routing moved it by 3 ps.
+repair_timing -setup -setup_margin 6 -max_utilization 80
 
 # Only new and resized cells move
 set moved {}
