@@ -1,10 +1,10 @@
 .. ==============================================================
-.. 07-release.rst  Runs 23 and 24, core tree and release build
+.. 07-release.rst  Runs 23 to 26, core tree and release build
 .. ==============================================================
 
-===================================
-Runs 23 and 24: core tree, release
-===================================
+=================================
+Runs 23 to 26: core tree, release
+=================================
 
 Run 23: core tree from the latency map
 ======================================
@@ -146,3 +146,62 @@ reroute every signal net with the global guides kept.
 Nothing in the tree stage depends on the repair: the clock-tree check
 above was run on run 24's routed database with the repair's own first
 extraction (build/eco/before.spef), before any repair cell existed.
+
+Run 25: closing repair with routing in sessions of its own
+==========================================================
+
+Cause. In the last attempt of run 24 the router stopped once in the
+session of the edits, and the second ``detailed_route`` of that same
+session began with 6,066 violations and held 1,459 from its fourth pass
+to its sixty-fourth. Why that session's retry kept them was not found;
+what stood apart from every clean routing of the project was that the
+retry ran in a session whose first routing had stopped, and that 3,301
+nets had lost their wires around the new cells.
+
+Fix (commit 2d56fd9). The edit session of flow/eco.tcl now ends after
+global route by writing build/eco/unrouted.odb. A new script,
+flow/eco_route.tcl, loads no database: each detailed routing runs in a
+session of flow/eco_dr.tcl that reads unrouted.odb, and the cell of a
+pin that the router names in DRT-1231 has its signal nets unrouted in
+the next session as well, up to four sessions. The neighbour rerouting
+of 62f5bf3 is removed, so only the touched nets (766, against 3,301 with
+neighbours) lose their wires.
+
+Run. In run 24's checkout, ``git pull`` and ``make eco`` started at the
+closing repair, with every earlier stage unchanged by content::
+
+    ECO: 313 mode misses, 335 hold deficits, 26 bare ports, 2 slew and 0 capacitance violations
+    ECO: 477 new or resized cells
+    ECO: 766 nets routed again
+    ECO route: session 1 stopped on g_bank\[1\].u_bank.cme_data\[147\]$_DFF_P_/SE without access point (DRT-1231)
+    ECO route: 4 nets of 1 named cells lose their wires
+    [INFO DRT-0199]   Number of violations = 783.
+    [INFO DRT-0199]   Number of violations = 253.
+    [INFO DRT-0199]   Number of violations = 250.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 0.
+    ECO route: router markers after the last pass: 0
+
+The first session stopped after about ten minutes on the same pin as in
+run 24; the second routed clean in 36 minutes (peak 34.7 GB). The mode
+timing on the repaired, extracted database, in the flow's own sessions:
+
+==========================  ===============  ===============
+Mode                        setup SS (ps)    hold FF (ps)
+==========================  ===============  ===============
+func                        -0.7             +5.5
+capture                     -0.7             +2.6
+mbist                       -0.7             +5.5
+shift                       +505.1           +1.8
+==========================  ===============  ===============
+
+No hold miss is left in any mode. The one setup miss is
+``u_reload.rld_last`` from the input ``rld_ready``, as in run 24: a
+single HB4xp67 ahead of it gives +34 ps of hold at FF for a need of
+15 ps, and costs 80 ps at SS. Commit 727a57a therefore swaps the last
+hold cell of each endpoint for the smallest HB cell that still covers
+the need at both corners, and raises repair_timing's setup margin in the
+repair from 2 to 6 ps. With that change, the repair's log on the same
+routed database gives the endpoint +16.9 ps for a need of 15.2 ps. Run
+26 takes it through routing.
+

@@ -241,6 +241,15 @@ exist at that stage. The commit is the one whose files made the run.
      - 0
      - 0 router markers after routing, 1,459 after the repair
      - core skew 44 ps, insertion 478 to 522 ps, macro lead 51 ps (routed)
+   * - 25
+     - closing repair of run 24's routed database, routing in sessions of its own (flow view)
+     - 2d56fd9
+     - -0.7 (u_reload.rld_last)
+     - -0.7
+     - +1.8
+     - --
+     - 0 router markers after the repair
+     - 477 new or resized cells, 766 nets routed again
 
 Runs 05 to 07 time the flow SDC alone, with placement or global-route
 parasitics, at SS and FF, so "0 or better" is the flow's own view and
@@ -255,7 +264,7 @@ mutant runs" (the functional sign-off runs and the two faults that the
 reset-release checks found), "Run 05 to 07, clock tree and routing",
 "Run 09 to 15, back end, whole sign-off and closing repair", "Runs 16
 to 22: closure" (IR model and grid, clock tree, correlated timing) and
-"Runs 23 and 24: core tree, release" (the redesigned core tree and the
+"Runs 23 to 26: core tree, release" (the redesigned core tree and the
 build from an empty folder). signoff.csv holds the figures of run 21,
 and bist_results.txt the per-macro BIST faults on the final netlist of
 run 20.
