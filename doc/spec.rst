@@ -919,11 +919,11 @@ routed netlist, and the proof of the shift hold exception (every SE pin
 of every scan flop is 1 under the shift constraints, and the scan flop's
 function ignores D when SE is 1), and in CI the floorplan and scan
 targets of the placed design. Each fails on its bad case in
-``tests/cases`` (``make checks-cases``). On the final views of run 20 all
-pass but the clock-tree check, which finds the core tree's insertion
-(425 to 575 ps against 560 ps), its skew (150 ps against 60 ps) and the
-SRAM clock lead (2 ps against 30 to 70 ps) outside the plan of section
-10.
+``tests/cases`` (``make checks-cases``). On the final views of run 26
+(release 1.0) all pass; the clock-tree check reads the core tree's
+insertion at 479 to 522 ps (at most 560 ps), its skew at 43 ps (at most
+60 ps) and the SRAM clock lead at 51 ps (30 to 70 ps), the plan of
+section 10.
 
 12.4 Sign-off
 -------------
