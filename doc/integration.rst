@@ -38,16 +38,17 @@ delay, so that the chip tree can balance the block against the core.
 The insertion delay of each tree is given in the table below, from the
 clock pin to the sinks, as the earliest early and the latest late
 arrival with the 5% derates. It was measured on the final database of
-run 20 with the sign-off extraction, and rests on the typical-only SRAM
-views for the macro pins, so it is an estimate.
+run 26 (release 1.0) with the sign-off extraction, by the timing-model
+check of ``make views``, and rests on the typical-only SRAM views for
+the macro pins, so it is an estimate.
 
 ========================  ======  ===============  ===============  ===============
 Tree                      Sinks   SS (ps)          TT (ps)          FF (ps)
 ========================  ======  ===============  ===============  ===============
-``clk``, core registers   10,067  370 to 575       275 to 420       222 to 335
-``clk``, SRAM clock pins  16      402 to 537       301 to 403       245 to 330
-``pclk``, APB registers   112     122 to 150       86 to 106        66 to 82
-``tck``, TAP registers    73      127 to 170       92 to 122        74 to 96
+``clk``, core registers   10,067  419 to 554       311 to 412       249 to 333
+``clk``, SRAM clock pins  16      379 to 459       281 to 339       226 to 272
+``pclk``, APB registers   112     124 to 152       87 to 108        67 to 83
+``tck``, TAP registers    73      126 to 169       92 to 122        73 to 95
 ========================  ======  ===============  ===============  ===============
 
 The Liberty models of section 9 give their budgets against these
@@ -56,9 +57,9 @@ reference arrivals of the port registers, late and early.
 =====  ===============  ===============  ===============
 Clock  SS (ps)          TT (ps)          FF (ps)
 =====  ===============  ===============  ===============
-clk    491.4 / 429.1    364.7 / 319.2    294.1 / 257.6
-pclk   147.4 / 124.0    103.8 / 88.0     79.7 / 67.7
-tck    149.8 / 130.4    109.5 / 95.4     87.2 / 76.3
+clk    497.4 / 434.8    370.0 / 322.9    298.1 / 261.3
+pclk   149.1 / 125.7    104.9 / 88.8     80.5 / 68.4
+tck    148.6 / 129.3    108.7 / 94.7     86.8 / 75.9
 =====  ===============  ===============  ===============
 
 The models hold the derates in their arcs, so the chip must not derate
@@ -268,16 +269,18 @@ each 64x21 and 2.5 mW for each two-port macro, 30 mW in all. The
 sign-off command adds 1.75 mW to each 64x256 on top of its own Liberty
 power, and the kit's views of the other macros already draw more than
 their assumed figures (block specification, section 9.3). The figures
-below come from the whole sign-off run 21 on the routed block of run 20,
-at TT on the workload run, and are estimates.
+below come from the whole sign-off run of run 26 (release 1.0), at TT
+on the workload run, and are estimates. Register power is that of the
+flip-flops and latches, and clock tree power that of the clock buffers
+of the tree builder and of the macro and leaf branches.
 
 =================  ===========
 Figure             Value
 =================  ===========
-Block power        67.8 mW
+Block power        68.4 mW
 Macro power        45.6 mW
 Register power     10.0 mW
-Clock tree power   5.4 mW
+Clock tree power   5.9 mW
 Leakage            1.6 mW
 Drop on VDD        1.86%
 Drop on VSS        1.94%

@@ -205,3 +205,126 @@ repair from 2 to 6 ps. With that change, the repair's log on the same
 routed database gives the endpoint +16.9 ps for a need of 15.2 ps. Run
 26 takes it through routing.
 
+Run 26: make signoff from a clean checkout of 727a57a
+=====================================================
+
+Commit 727a57a was cloned into a new folder, with ``build/`` linked to
+an empty cache folder, and one ``make signoff`` was started there at
+09:05 UTC, followed by ``make views``. The stage times, from the logs'
+dates:
+
+========================================  ==========  ==================
+Stage                                     Ended       Minutes
+========================================  ==========  ==================
+synthesis                                 09:09       4
+floorplan, scan swap, grid                09:11       2
+placement and stitching                   09:21       10
+clock trees                               09:28       7
+global route                              09:35       7
+detailed route (0 violations)             10:46       71
+closing repair: edits                     10:56       10
+closing repair: routing session 1         11:06       10 (DRT-1231)
+closing repair: routing session 2         11:41       35 (0 violations)
+closing repair: timing after              11:46       5
+final database, GDS, early IR             11:57       11
+sign-off command (28 checks)              12:30       33
+own checks and shift hops                 13:08       38
+========================================  ==========  ==================
+
+Every stage up to the closing repair gave the figures of run 24 line
+for line: the same 0 router markers, and before the repair the same
++22.4 ps of setup at SS and the same 335 hold deficits. The repair put
+477 new or resized cells in, routed 766 nets again, and its first
+routing session stopped on the SE pin of
+``g_bank[1].u_bank.cme_data[147]``, as in runs 24 and 25; the second
+session, with that cell's four nets unrouted as well, ended with 0
+violations. The hold cell ahead of ``u_reload.rld_last`` is now one cell
+trimmed to its need (+16.9 ps at FF for 15.2 ps), and the endpoint's
+setup miss of runs 24 and 25 is gone. The flow's own timing after the
+repair, and the sign-off command's on the final views:
+
+==========================  ==================  ==================
+Mode and check              flow view (ps)      sign-off (ps)
+==========================  ==================  ==================
+func, capture, mbist setup  +21.8 (SS)          +21.8 (SS)
+func, mbist hold            +5.5 (FF)           +5.5 (FF)
+capture hold                +2.6 (FF)           +2.6 (FF)
+shift setup                 +505.2 (SS)         +505.2 (SS)
+shift hold                  +1.8 (FF)           +1.9 (FF)
+==========================  ==================  ==================
+
+The sign-off command's verdict on the whole run::
+
+    SIGNOFF PASS didgeridoo_ru: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    figures: bench_line_updates_per_kcycle=2001 synth_cells=74842 die_area_um2=33260 core_area_um2=31661
+             cell_area_um2=10762 wire_length_um=8.042e+05 power_mw=68.389 period_ns=1.176
+             setup_slack_ns=0.021766 hold_slack_ns=0.001859 timed_endpoints=89105 exceptions=27
+             excepted_endpoints=16923 max_delays_ns=40.352
+
+The lock comparison was not applicable there, because the checkout's
+folder has no copy of the locked limits beside it; ``signoff run
+--release`` was run on the same build folder from a checkout of the
+same commit beside those limits (below). The record check compared the
+figures with runs/signoff.csv, which then held run 21's, and passed every
+figure within 2%.
+
+Other figures of the run: IR drop 1.86% on VDD and 1.94% on VSS at
+68.4 mW (estimate), clock-pin slew at TT 53.2 ps at most, 77,034 cells,
+SLVT 0.1%, DRC 0 judged markers in the 69 of 345 windows the deck ran
+on, LVS and routing clean.
+
+The own checks on the same final views (``make checks``, run by ``make
+signoff``): every item passes. Excerpts::
+
+    PASS chains   16 chains, 10145 flops, 3072 shift cycles
+    PASS balance  lengths 634 to 635 flops
+    PASS core_insertion  479 to 522 ps over 10058 registers, at most 560 ps
+    PASS core_skew       43 ps, at most 60 ps
+    PASS core_macro_lead macros 51 ps ahead of the registers' mean over 16 pins, 30 to 70 ps
+    PASS apb_skew        5 ps, at most 100 ps
+    PASS tap_skew        31 ps, at most 100 ps
+    PASS slvt     0.1% of 77034 cells, at most 28% (SLVT 55, LVT 32815, RVT 44164, other 0)
+    PASS se_constant SE at 1 on all 10145 SDFH instances
+    PASS clean    2 runs without a planted fault, done with no fail flag
+    INFO results written to build/bist_faults/bist_results_727a57a.txt
+    PASS order    every chain agrees with build/place/scan_chains.txt
+    PASS chains   16 chains, 10145 cells, 1948 cycles in 39.0 us        (shift driven from the STIL)
+    PASS spacing  8832 flops with two pulses, spacing 1.176 to 1.176 ns against clk 1.176 ns (zero delay)
+    PASS count    SCAN_CTRL[2:1] reads 2 after the capture, 2 expected
+    PASS capture  10145 flops in 16 chains equal the scan-inserted netlist's capture bit by bit
+    1340 hops, worst shift hold 21.1 ps at SS and 5.5 ps at FF
+
+The twelve macros each flag their planted stuck-at 1 and stuck-at 0
+alone (runs/bist_results.txt). The sixteen chain heads, whose hold
+cells come from fixed delays, read +75.2 ps at SS and +40.3 ps at FF in
+the shift hop report. ``make signoff`` ended at 13:08 with exit status
+0, 4 hours 3 minutes after it started.
+
+``make views`` then built every hand-off view of the same database in
+48 minutes and ended with exit status 0 at 13:56; each view read back::
+
+    PASS gds_content  953061 shapes in the top, 496151 instances of 148 cells expected, 0 counts differ [], 0 empty cells []
+    PASS pins         633 signal pins compared (name, direction, layer, edge, position to 5 nm), 0 problems
+    PASS supply       VDD 6 ports, 23 shapes, 69 feed points; VSS 6 ports, 24 shapes, 72 feed points
+    PASS connections  296461 signal pins, 0 missing or on another net
+    PASS annotation   78620 routed signal nets, 85 drivers unannotated (85 with no net or no load), 0 partially, 0 missing
+    PASS objects  1929 commands read, 0 warnings
+    PASS setup      SS: 606 ports, 0 beyond 5.0 ps, 0 timed on one side only; largest difference 0.0 ps at apb_prdata[8]
+    PASS hold       SS: 588 ports, 0 beyond 5.0 ps, 0 timed on one side only; largest difference 0.0 ps at cmp_data[155]
+    PASS setup      FF: 606 ports, 0 beyond 5.0 ps, 0 timed on one side only; largest difference 0.0 ps at cmp_data[215]
+    PASS hold       FF: 588 ports, 0 beyond 5.0 ps, 0 timed on one side only; largest difference 0.0 ps at apb_irq
+
+Release. ``signoff run --release`` was run from a second checkout of
+727a57a, beside the locked limits, on run 26's build folder, from 12:24
+to 12:59::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS didgeridoo_ru: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``signoff run --record`` from the same checkout and build folder (13:02
+to 13:35, SIGNOFF PASS, 28 passed) then wrote run 26's figures into
+runs/signoff.csv. Commit 727a57a is tagged v1.0. The bad cases of
+``make checks-cases`` and ``make views-cases`` were not run again on
+these views.
+

@@ -250,6 +250,15 @@ exist at that stage. The commit is the one whose files made the run.
      - --
      - 0 router markers after the repair
      - 477 new or resized cells, 766 nets routed again
+   * - 26
+     - make signoff from a clean checkout, to GDS and the whole sign-off run
+     - 727a57a
+     - +21.8
+     - 0
+     - +1.9
+     - 0
+     - 0 (deck), 0 router markers
+     - SIGNOFF PASS: 28 passed; 10,762 um2 of cells, 77,034 cells
 
 Runs 05 to 07 time the flow SDC alone, with placement or global-route
 parasitics, at SS and FF, so "0 or better" is the flow's own view and
@@ -265,6 +274,7 @@ reset-release checks found), "Run 05 to 07, clock tree and routing",
 "Run 09 to 15, back end, whole sign-off and closing repair", "Runs 16
 to 22: closure" (IR model and grid, clock tree, correlated timing) and
 "Runs 23 to 26: core tree, release" (the redesigned core tree and the
-build from an empty folder). signoff.csv holds the figures of run 21,
-and bist_results.txt the per-macro BIST faults on the final netlist of
-run 20.
+builds from an empty folder, the closing repair's routing and release
+1.0). signoff.csv holds the figures of run 26, written by ``signoff run
+--record`` on run 26's build, and bist_results.txt the per-macro BIST faults on the final netlist of
+run 26.

@@ -11,65 +11,59 @@ March C- memory BIST and an IEEE 1149.1 TAP.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the final GDS of run 20 (commit 4fc3473), drawn by `make
-picture`: the standard-cell rows in blue (M1), the M5 routing in red, and
-the SRAM macros dark with their names, since their GDS views are empty.
-The four data macros lie along the north edge, the four check macros
-below them, the four staging macros in the south band, and the APB, TAP
-and scan pins on the west edge.
+The picture is the final GDS of run 26 (commit 727a57a, release 1.0),
+drawn by `make picture`: the standard-cell rows in blue (M1), the M5
+routing in red, and the SRAM macros dark with their names, since their
+GDS views are empty. The four data macros lie along the north edge, the
+four check macros below them, the four staging macros in the south
+band, and the APB, TAP and scan pins on the west edge.
 
-**Status: the sign-off command ends SIGNOFF PASS on the views of run 20
-(run 22, commit 73814f1, design of commit 4fc3473); the design is not
-signed off**, because the project's own clock-tree check fails on that
-tree, and no `make signoff` from a clean checkout has completed on any
-commit. The core tree was redesigned (commit 41b9c80): on the routed
-database of run 24, built from an empty build folder, the clock-tree
-check passes every item, but that run's closing repair first stopped
-in detailed routing on one pin (DRT-1231) and, after three changes,
-ended with 1,459 router markers, so the current commit's `make signoff`
-gives no clean final views yet (runs/07-release.rst).
-The hand-off views are built and read back from the final database of
-run 20. Release 1.0 is not cut. The RTL is frozen (block specification,
-section 12.5).
+**Status: signed off, release 1.0.** One `make signoff` from an empty
+build folder in a clean checkout of commit 727a57a (run 26) ends
+SIGNOFF PASS with signoff/pending empty, and every own check passes on
+its final views; `signoff run --release` on the same views ends
+SIGNOFF PASS as well (29 checks passed, the lock comparison among them). `make views` built and read back every hand-off view of
+that database. Commit 727a57a is tagged v1.0, and doc/release-1.0.rst is
+its release note. The RTL is frozen (block specification, section 12.5).
 
 ## Targets and results
 
 Each target of the Didgeridoo-RU requirements is given against its
-measured result, with the run and the commit of the files that made it;
-runs/README.rst lists every run. Slack, power and IR figures rest on the
-kit's typical-only SRAM views, and IR on the limits' added SRAM power, so
-they are estimates.
+measured result, from run 26 (commit 727a57a) unless the row says
+otherwise; runs/README.rst lists every run. Slack, power and IR figures
+rest on the kit's typical-only SRAM views, and IR on the limits' added
+SRAM power, so they are estimates.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, every mode at SS and FF | 850 MHz (1.176 ns) | worst setup +2.9 ps (func, capture and mbist at SS), +503.8 ps in shift; worst hold +2.4 ps outside shift (FF), +1.6 ps in shift (FF) | run 21, 4fc3473 |
-| Setup and hold uncertainty | 35 ps, 8 ps | in every mode SDC; sdc check passes | run 21, 4fc3473 |
-| Port budgets | 590/650 ps in, 530/470 ps out, APB 4 ns, TAP and scan 8 ns | in every mode SDC; sdc and constrained pass; port skew check passes | run 21, 4fc3473 |
-| Core rectangle and utilization | about 1.6:1 at 56% | 225.5 x 140.4 um, 1.606:1; 56.2% at floorplan, 57.5% final | run 20, 4fc3473 |
-| Die area (outline at RTL freeze) | at most 33,300 um2 | 33,260 um2 | run 21, 4fc3473 |
-| Static IR drop per rail | at most 3% | VDD 1.86%, VSS 1.94% at 67.8 mW (estimate) | run 21, 4fc3473 |
-| SLVT share | at most 28% of cells | 0.1% (54 of 77,767 cells) | run 20, 4fc3473 |
-| Chain lengths | within one flop | 16 chains of 634 and 635 flops; flush and pattern through every chain of the final netlist, also driven from the STIL description | run 20, 4fc3473 |
-| Shift at 50 MHz | closed | setup +503.8 ps at SS; hold +20.8 ps at SS and +1.6 ps at FF; every branch change of every chain at least +23.9 ps at SS and +2.4 ps at FF (`make shift-hops`) | run 21, run 20, 4fc3473 |
-| Launch-on-capture | two core-clock pulses from the pulse controller | two pulses one period apart at every enabled register clock net, count 2 in SCAN_CTRL, and the unloaded state equal to the scan-inserted netlist's capture bit by bit (`make loc`, zero delay) | run 20, 4fc3473 |
-| Clock trees at SS (block specification, section 10) | core insertion at most 560 ps, skew at most 60 ps, SRAM clocks 30 to 70 ps early | run 20 tree: core 425 to 575 ps, skew 150 ps, SRAM clocks 2 ps early (all fail). Redesigned tree, routed database before the closing repair: core 478 to 522 ps, skew 44 ps, SRAM clocks 51 ps early (all pass) | run 20, 4fc3473; run 24, 41b9c80 |
-| Clock-pin slew | at most 60 ps at TT | 48.5 ps worst | run 21, 4fc3473 |
-| BIST on every macro | passes on the final routed netlist | 12 of 12 pass, and a stuck-at 1 and a stuck-at 0 planted in each macro are each flagged on that macro alone (runs/bist_results.txt) | run 20, 4fc3473 |
-| DRC, LVS, routing | clean | DRC: 0 judged markers in the 69 of 345 windows that the deck ran on (markers in 16 rules that stock blocks also break are not judged; the SRAMs are black boxes); LVS clean; 0 router markers, no open or short | run 21, 4fc3473 |
-| Line updates | at least 2,000 per kcycle | 2001 | run 21, 4fc3473 |
-| Cells | about 50,000 (sign-off ceiling 100,000) | 74,842 after synthesis, 77,767 final | run 21, 4fc3473 |
+| Core clock, every mode at SS and FF | 850 MHz (1.176 ns) | worst setup +21.8 ps (func, capture and mbist at SS), +505.2 ps in shift; worst hold +2.6 ps outside shift (capture, FF), +1.9 ps in shift (FF) | run 26, 727a57a |
+| Setup and hold uncertainty | 35 ps, 8 ps | in every mode SDC; sdc check passes | run 26, 727a57a |
+| Port budgets | 590/650 ps in, 530/470 ps out, APB 4 ns, TAP and scan 8 ns | in every mode SDC; sdc and constrained pass; port skew at most 20.8 ps on `clk` (limit 58.8 ps) | run 26, 727a57a |
+| Core rectangle and utilization | about 1.6:1 at 56% | 225.5 x 140.4 um, 1.606:1; 56.2% at floorplan, 57.4% final | run 26, 727a57a |
+| Die area (outline at RTL freeze) | at most 33,300 um2 | 33,260 um2 | run 26, 727a57a |
+| Static IR drop per rail | at most 3% | VDD 1.86%, VSS 1.94% at 68.4 mW (estimate) | run 26, 727a57a |
+| SLVT share | at most 28% of cells | 0.1% (55 of 77,034 cells) | run 26, 727a57a |
+| Chain lengths | within one flop | 16 chains of 634 and 635 flops; flush and pattern through every chain of the final netlist, also driven from the STIL description | run 26, 727a57a |
+| Shift at 50 MHz | closed | setup +505.2 ps at SS; hold +21.1 ps at SS and +1.9 ps at FF; every branch change of every chain at least +21.1 ps at SS and +5.5 ps at FF (`make shift-hops`) | run 26, 727a57a |
+| Launch-on-capture | two core-clock pulses from the pulse controller | two pulses one period apart at every enabled register clock net, count 2 in SCAN_CTRL, and the unloaded state equal to the scan-inserted netlist's capture bit by bit (`make loc`, zero delay) | run 26, 727a57a |
+| Clock trees at SS (block specification, section 10) | core insertion at most 560 ps, skew at most 60 ps, SRAM clocks 30 to 70 ps early | core 479 to 522 ps, skew 43 ps, SRAM clocks 51 ps early; APB 147 to 152 ps, TAP 144 to 175 ps | run 26, 727a57a |
+| Clock-pin slew | at most 60 ps at TT | 53.2 ps worst | run 26, 727a57a |
+| BIST on every macro | passes on the final routed netlist | 12 of 12 pass, and a stuck-at 1 and a stuck-at 0 planted in each macro are each flagged on that macro alone (runs/bist_results.txt) | run 26, 727a57a |
+| DRC, LVS, routing | clean | DRC: 0 judged markers in the 69 of 345 windows that the deck ran on (markers in 16 rules that stock blocks also break are not judged; the SRAMs are black boxes); LVS clean; 0 router markers, no open or short | run 26, 727a57a |
+| Line updates | at least 2,000 per kcycle | 2001 | run 26, 727a57a |
+| Cells | about 50,000 (sign-off ceiling 100,000) | 74,842 after synthesis, 77,034 final | run 26, 727a57a |
 
 The function group of the sign-off command passes: eleven bench runs,
 98.3% of lines and 95.3% of branches covered, 30 of 30 mutants (20 of 20
 in control logic) caught. Its gate-level check (gatesim) runs the same
 eleven testbench runs on the synthesized netlist and on the final
-netlist as sign-off exports it from the final database (identical to
-build/final/didgeridoo_ru.v), each from three random starts and from
-all ones. The TAP run among them reads IDCODE, shifts BYPASS under four
-instruction codes, writes and reads SCAN_CTRL, and starts BIST and reads
-its status, clean, with a start refused outside core reset and with
-faults planted in three macros. The Murphi message model (1.0 million
-states) and pipeline model (130 thousand states) find no error.
+netlist as sign-off exports it from the final database, each from three
+random starts and from all ones. The TAP run among them reads IDCODE,
+shifts BYPASS under four instruction codes, writes and reads SCAN_CTRL,
+and starts BIST and reads its status, clean, with a start refused
+outside core reset and with faults planted in three macros. The Murphi
+message model (1.0 million states) and pipeline model (130 thousand
+states) find no error.
 
 ## What is closed and what is open
 
@@ -81,46 +75,36 @@ Closed, at the commits named in runs/README.rst:
   with coverage and mutants, on the RTL and on both netlists;
 - the two Murphi models (`make model`);
 - constraints for func, shift, capture and mbist;
-- the back end to GDS of run 20 and its whole sign-off run, every item
-  of every check passing (run 21) and SIGNOFF PASS (run 22);
-- the flow's own timing agrees with sign-off's within 0.7 ps in every
-  mode at SS and FF (runs/, "Runs 16 to 22");
+- the back end to GDS with the redesigned core tree (macro clocks on
+  branches of their own, leaf balance; commit 41b9c80), and a closing
+  repair whose routing runs in sessions of its own (2d56fd9, 727a57a);
+- run 26: one `make signoff` from a clean checkout of 727a57a, SIGNOFF
+  PASS with 28 checks passing and signoff/pending empty;
+- the own checks on the final netlist of run 26: scan flush and pattern
+  through all 16 chains, chain balance, four-state reset, SLVT share,
+  core shape, clock trees, BIST, the proof of the shift hold exception,
+  the per-macro BIST faults, the STIL-driven shift and launch-on-capture;
 - static IR drop at most 3% on both rails, with an early analysis at the
   floorplan on the same power model (`make early-ir`);
-- the own checks on the final netlist of run 20, except the clock-tree
-  check: scan flush and pattern through all 16 chains, chain balance,
-  four-state reset, SLVT share, core shape, BIST, and the proof of the
-  shift hold exception;
-- the hand-off views of run 20's final database, each read back and
-  each check failing on its bad case (`make views`, `make
-  views-cases`): GDS, LEF abstract, Liberty models at SS, TT and FF
-  (every port within 5 ps of the flat block at the top), netlists with
-  and without physical cells, SPEF and SDC;
-- the test access of run 20's final netlist: the chain-order file traced
-  in the database, the STIL description and the scan shift driven from
-  it (`make test-access`), the launch-on-capture run (`make loc`) and
-  the per-macro BIST faults with the results file (`make bist-faults`);
-- a redesigned core tree (macro clocks on branches of their own, leaf
-  balance) that passes the clock-tree check at global route (run 23)
-  and on the routed, extracted database of run 24.
+- the hand-off views of run 26's final database, each read back (`make
+  views`), and each check failing on its bad case (`make views-cases`,
+  last run on run 20's views): GDS, LEF abstract, Liberty models at SS,
+  TT and FF (every port within 5 ps of the flat block at the top, 606 setup and 588 hold ports at each corner, largest difference 0.0 ps), netlists with and without physical cells,
+  SPEF and SDC;
+- release 1.0: doc/release-1.0.rst, tag v1.0 on 727a57a; runs/signoff.csv
+  holds run 26's figures, written by `signoff run --record` on run 26's
+  build (SIGNOFF PASS, 28 checks).
 
-Open:
+Open, and weaknesses:
 
-- the design is not signed off: the clock-tree check fails on the tree
-  of run 20, the only tree with a whole sign-off run;
-- run 24 (`make signoff` from an empty build folder, the redesigned
-  tree) stopped in the closing repair's detailed routing with DRT-1231
-  on the SE pin of `g_bank[1].u_bank.cme_data[147]`. Rerouting the
-  neighbours of new cells and padding new cells by one site did not
-  help. With the nets of the named cell rerouted after the stop, the
-  routing passed the pin but ended with 1,459 router markers (614 of
-  them shorts), whose cause was not found;
-- no `make signoff` from a clean checkout has completed, so release 1.0
-  is not cut, and `signoff run --release` has not been run;
+- the closing repair's first routing session stops on the SE pin of
+  `g_bank[1].u_bank.cme_data[147]` (DRT-1231) in every run of the new
+  tree, and the second session, with that cell's nets unrouted, routes
+  clean; why the router finds no access point there was not found, and
+  the stop costs about ten minutes a run;
 - sixteen chain heads get hold cells from fixed per-cell delays, since
   the closing repair's own constraints give no hold path from the scan
-  ports; the shift hop report reads them at +75.9 ps (SS) and +37.8 ps
-  (FF);
+  ports; the shift hop report reads them at +75.2 ps (SS) and +40.3 ps (FF);
 - the STIL description shifts with a 30% high `tck` to keep the port
   budgets, while the shift constraints time a 50% `tck`; its half-cycle
   paths (the lockup latch and TDO) are not timed at 30%. No tool outside
@@ -134,16 +118,17 @@ Open:
   same values, as the kit has one set of extraction rules;
 - the results file of `make bist-faults` is named with the newest commit
   that touched the flow, not with the commit that built the database;
-  the copy in runs/ was made with that commit given by hand;
-- the cell count is about 55% over the estimate: 74,842 after synthesis
-  and 77,767 final against about 50,000;
+  for run 26 the two are the same (727a57a);
+- the cell count is about 54% over the estimate: 74,842 after synthesis
+  and 77,034 final against about 50,000;
 - a lost `cmp_valid` strobe is not detected by the block (review row M1);
 - the throughput figure sits exactly on its ceiling of 2,000;
 - the early IR analysis errs high (3.67% and 3.82% against sign-off's
   1.86% and 1.94%);
 - the DRC deck of the sign-off command ran on 69 of the die's 345
   windows, not on the whole die;
-- CI takes about 31 minutes against the 20-minute aim;
+- CI took about 31 minutes in a fresh clone of 98db0ab beside a full
+  build, against the 20-minute aim; no stage was cut;
 - scripts/shift_hops.tcl repeats the clock-root walk of
   scripts/chain_balance.tcl and the session set-up of flow/mode_sta.tcl;
   the gate-level benches still repeat their input declarations, whose
@@ -152,10 +137,10 @@ Open:
 
 Every bad case in tests/cases fails its check for the item it names.
 `make checks-cases` was last run in full on the final views of run 13;
-the cases added since were each run on run 20's views. The two cases of
-the clock-tree check were run again on run 24's routed database, where
-the clean tree passes, and each fails for the fault it plants (core and
-APB skew).
+the cases added since were each run on run 20's views, and the two
+cases of the clock-tree check on run 24's routed database, where the
+clean tree passes, and each fails for the fault it plants (core and APB
+skew). None was run again on run 26's views.
 
 ## Building and testing
 
@@ -170,9 +155,10 @@ check, which must also refuse the bad cases in tests/cases. It took 31
 minutes in a fresh clone of commit 98db0ab on this machine, beside a
 full build.
 
-`make signoff` builds everything from a clean checkout to GDS (about
-3 to 4 hours at 8 threads, 12 for detailed routing, which with the closing
-repair's second routing takes most of it), runs the early IR analysis
+`make signoff` builds everything from a clean checkout to GDS (4 hours
+3 minutes in run 26, at 8 threads and 12 for detailed routing, which
+with the closing repair's two routing sessions takes about two hours of
+it), runs the early IR analysis
 (`make early-ir`), the whole `signoff run` into build/signoff/full, the
 own checks (`make checks`) and the shift hop report (`make shift-hops`).
 `make views` then writes and reads back the hand-off views into
