@@ -22,8 +22,10 @@ band, and the APB, TAP and scan pins on the west edge.
 build folder in a clean checkout of commit 727a57a (run 26) ends
 SIGNOFF PASS with signoff/pending empty, and every own check passes on
 its final views; `signoff run --release` on the same views ends
-SIGNOFF PASS as well (29 checks passed, the lock comparison among them). `make views` built and read back every hand-off view of
-that database. Commit 727a57a is tagged v1.0, and doc/release-1.0.rst is
+SIGNOFF PASS as well (29 checks passed, the lock comparison among
+them). `make views` built and read back every hand-off view of that
+database. The figures below come from run 26 at commit 727a57a; the
+documents were last edited in later commits that change no built file. Commit 727a57a is tagged v1.0, and doc/release-1.0.rst is
 its release note. The RTL is frozen (block specification, section 12.5).
 
 ## Targets and results
