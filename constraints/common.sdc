@@ -9,7 +9,9 @@
 # ==============================================================
 
 create_clock -name clk  -period 1176  [get_ports clk]
-create_clock -name tck  -period 20000 [get_ports tck]
+# tck has the tester's waveform, defined once for the SDCs and the STIL.
+source [file join [file dirname [info script]] tck.sdc]
+create_clock -name tck  -period $tck_period -waveform [list $tck_rise $tck_fall] [get_ports tck]
 if {$apb_clock eq "pclk"} {
     create_clock -name pclk -period 10000 [get_ports pclk]
 }
@@ -24,10 +26,14 @@ set_clock_uncertainty -hold  8  [all_clocks]
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late  1.05 -cell_delay -net_delay
 
-# The SRAM views are typical only, so their delays carry 10%.
+# The SRAM views are typical only, so their delays carry 10% and their
+# setup and hold times grow by 10%. The timer scales a setup time by the
+# late factor and a hold time by the early one, so both checks take 1.10.
 foreach macro {fakeram7_64x256 fakeram7_64x21 fakeregfile_64x64} {
     set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
     set_timing_derate -late  1.10 -cell_delay [get_lib_cells */$macro]
+    set_timing_derate -early 1.10 -cell_check [get_lib_cells */$macro]
+    set_timing_derate -late  1.10 -cell_check [get_lib_cells */$macro]
 }
 
 # ==============================================================

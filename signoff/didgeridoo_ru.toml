@@ -62,7 +62,7 @@ reason = "Flops become scan flops after the floorplan and are stitched into 16 c
 [[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]
-reason = "DLLx1 lockup latch where a chain passes from the APB tree to the core tree, clocked by the APB tree to give the core flop half a tck period of hold in shift"
+reason = "DLLx1 lockup latch where a chain passes from the APB tree to the core tree, clocked by the APB tree to give the core flop the 6 ns high phase of tck as hold in shift"
 
 [[allow]]
 what   = "unread_input"
@@ -107,7 +107,7 @@ reason = "Each reset is released through ru_rst_sync in its own domain, and the 
 scheme = "other"
 from   = ["tap_trst_n"]
 to     = ["u_tap.*"]
-reason = "IEEE 1149.1 resets the TAP flops directly, and tap_trst_n is released with tap_tms high, which holds Test-Logic-Reset"
+reason = "IEEE 1149.1 resets the TAP flops directly. The chip releases tap_trst_n with tap_tms high (Didgeridoo-RU integration notes, section 3), which holds Test-Logic-Reset, where every TAP flop takes its reset value again"
 
 [[crossing]]
 scheme = "other"
