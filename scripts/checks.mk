@@ -134,8 +134,8 @@ shift-hops: $(VIEWS)
 	@mkdir -p $(CHECKS)
 	CHECK_DESIGN=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_CHAINS=$(CHECK_CHAINS) \
 	    $(OPENROAD) scripts/shift_hops.tcl > $(CHECKS)/shift_hops.log 2>&1
-	grep -v '^\[' $(CHECKS)/shift_hops.log | grep -E '^(chain|[0-9]+ |[0-9]+ hops)' > $(CHECKS)/shift_hops.txt
-	tail -1 $(CHECKS)/shift_hops.txt
+	grep -v '^\[' $(CHECKS)/shift_hops.log | grep -E '^(chain|[0-9]+ |[0-9]+ hops|tap_tdo )' > $(CHECKS)/shift_hops.txt
+	tail -2 $(CHECKS)/shift_hops.txt
 
 # ==============================================================
 # BIST on the netlist

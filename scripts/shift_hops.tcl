@@ -52,8 +52,8 @@ proc branch {inst} {
     }
 }
 
-proc hold_slack {pin corner} {
-    set ends [find_timing_paths -to $pin -path_delay min -corner $corner -group_path_count 1]
+proc slack {pin corner delay} {
+    set ends [find_timing_paths -to $pin -path_delay $delay -corner $corner -group_path_count 1]
     if {[llength $ends] == 0} { return "" }
     return [get_property [lindex $ends 0] slack]
 }
@@ -71,8 +71,10 @@ while {[gets $file line] >= 0} {
 }
 close $file
 
-puts [format "%-5s %-44s %-28s %-28s %9s %9s" chain "scan input" "from branch" "to branch" "SS (ps)" "FF (ps)"]
-set worst {slow 1e9 fast 1e9}
+puts [format "%-5s %-44s %-28s %-28s %9s %9s %9s %9s" chain "scan input" "from branch" "to branch" \
+          "hold SS" "hold FF" "setup SS" "setup FF"]
+set worst {}
+foreach key {min,slow min,fast max,slow max,fast} { dict set worst $key 1e9 }
 set hops 0
 dict for {chain names} $chains {
     set previous "scan_in\[$chain\]"
@@ -84,16 +86,33 @@ dict for {chain names} $chains {
         if {$to ne $from} {
             set pin [get_pins [$inst getName]/SI]
             set slacks {}
-            foreach corner {slow fast} {
-                set slack [hold_slack $pin $corner]
-                if {$slack eq ""} { puts "FAIL no hold path to [$inst getName]/SI at $corner"; exit 1 }
-                lappend slacks $slack
-                if {$slack < [dict get $worst $corner]} { dict set worst $corner $slack }
+            foreach key {min,slow min,fast max,slow max,fast} {
+                lassign [split $key ,] delay corner
+                set value [slack $pin $corner $delay]
+                if {$value eq ""} { puts "FAIL no $delay path to [$inst getName]/SI at $corner"; exit 1 }
+                lappend slacks $value
+                if {$value < [dict get $worst $key]} { dict set worst $key $value }
             }
-            puts [format "%-5s %-44s %-28s %-28s %9.1f %9.1f" $chain [string map {\\ {}} $name] $from $to {*}$slacks]
+            puts [format "%-5s %-44s %-28s %-28s %9.1f %9.1f %9.1f %9.1f" $chain [string map {\\ {}} $name] $from $to {*}$slacks]
             incr hops
         }
         set from $to
     }
 }
-puts [format "%d hops, worst shift hold %.1f ps at SS and %.1f ps at FF" $hops [dict get $worst slow] [dict get $worst fast]]
+puts [format "%d hops, worst shift hold %.1f ps at SS and %.1f ps at FF, setup %.1f ps at SS and %.1f ps at FF" \
+          $hops [dict get $worst min,slow] [dict get $worst min,fast] [dict get $worst max,slow] [dict get $worst max,fast]]
+
+# ==============================================================
+# TDO
+# ==============================================================
+
+# tap_tdo leaves on the falling edge of tck, so its slack follows the
+# waveform of constraints/tck.sdc
+set slacks {}
+foreach key {min,slow min,fast max,slow max,fast} {
+    lassign [split $key ,] delay corner
+    set value [slack [get_ports tap_tdo] $corner $delay]
+    if {$value eq ""} { puts "FAIL no $delay path to tap_tdo at $corner"; exit 1 }
+    lappend slacks $value
+}
+puts [format "tap_tdo hold %.1f ps at SS and %.1f ps at FF, setup %.1f ps at SS and %.1f ps at FF" {*}$slacks]
