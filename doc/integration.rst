@@ -114,6 +114,14 @@ clock of its domain. The chip must observe the rules below.
 
 - ``tap_trst_n`` must be asserted at power-up, because ``tck`` may not
   run then and the TAP is not otherwise reset.
+- ``tap_trst_n`` must be released with ``tap_tms`` high, and
+  ``tap_tms`` must stay high up to the first rising edge of ``tck``
+  after the release. In Test-Logic-Reset with ``tap_tms`` high the next
+  value of every TAP flop equals its reset value, so a release close to
+  a ``tck`` edge cannot change the TAP state. For this reason the
+  recovery and removal of the TAP flops against ``tck`` are not timed.
+  The path from the pin to their reset pins is bounded at one ``tck``
+  period.
 - While ``rst_n`` is low, and for the 64 cycles of line initialization
   after it, the block accepts no window and returns no credit. Credits
   then return one a cycle, the first at the latency given in the
@@ -192,7 +200,11 @@ The register files must take the reload stream as follows.
 ``test_mode`` is held at 1 for a whole scan session. In shift
 (``scan_en`` high) the core and APB flops run on ``tck``. Scan inputs
 are sampled on the rising edge of ``tck``, and scan and TAP ports have
-8.0 ns budgets against it. The protocol must observe the rules below.
+8.0 ns budgets against it. ``tck`` falls at the start of each 20 ns
+tester period and rises 14 ns into it. The tester changes every input
+at the fall, 6 ns after the previous rise, and strobes the outputs
+8 ns into the period. The block is timed with exactly this waveform in
+every mode. The protocol must observe the rules below.
 
 - ``tck`` is low from at least three ``clk`` cycles before each
   ``scan_en`` edge to three after it, so the clock switch happens while
@@ -203,6 +215,11 @@ are sampled on the rising edge of ``tck``, and scan and TAP ports have
   report the pulse count of the last capture.
 - A ``tck`` pulse while ``scan_en`` is low captures the APB-domain
   flops. The core flops see only the pulses of the controller.
+- The chip's completion stage and register files are not clocked by the
+  block's capture pulses. The core inputs must be held steady from
+  before ``scan_en`` falls until after the last pulse, and the core
+  outputs are not strobed in a capture. The block still times the core
+  ports against its own pulses with their functional budgets.
 - SCAN_CTRL is loaded through the TAP before the session. During
   shift ``tap_trst_n`` stays high and ``tap_tms`` low, so the TAP stays
   in Run-Test/Idle and keeps SCAN_CTRL.

@@ -191,7 +191,10 @@ reset ends.
 
 ``tap_trst_n`` low puts the TAP controller in Test-Logic-Reset with
 IDCODE selected, clears BIST_CTRL and SCAN_CTRL, and resets the BIST
-controller and its results.
+controller and its results. It may be asserted at any time. It must be
+released with ``tap_tms`` high, held high up to the first rising edge
+of ``tck`` after the release, so that the controller stays in
+Test-Logic-Reset whatever the timing of the release against ``tck``.
 
 3. Completion link
 ==================

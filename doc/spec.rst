@@ -436,7 +436,11 @@ Reset of the other domain    each way        Level, used only to clear the hands
 --------------------
 
 The modes and the ``tck`` protocol around ``scan_en`` are given in the
-Didgeridoo-RU interface, section 8. Capture is launch-on-capture with
+Didgeridoo-RU interface, section 8. ``tck`` falls at the start of each
+20 ns tester period and rises 14 ns into it, so it is high for 6 ns.
+The tester changes inputs at the fall and strobes outputs 8 ns into the
+period. Every mode's constraints and the STIL description take this
+waveform from one definition in the constraints folder. Capture is launch-on-capture with
 two ``clk`` pulses, or one for stuck-at when SCAN_CTRL bit 0 is set
 (see DFT、OCC与ATPG协同:SOC流片前测试时序收敛的关键技术, sections 2.1
 and 2.2, for the structure of such a controller).
@@ -464,8 +468,8 @@ by placement after global placement into 16 chains, whose lengths
 differ by at most one flop. SDFHx* has only a QN output, so each chain
 inverts at each flop. A DLLx1 lockup latch, clocked by the launching
 tree, is inserted wherever a chain passes from the core tree to the APB
-tree or back, which gives the receiving flop half a ``tck`` period of
-hold. No chain ends on the first stage of a synchronizer.
+tree or back, which gives the receiving flop the 6 ns high phase of
+``tck`` as hold. No chain ends on the first stage of a synchronizer.
 
 7.3 Memory BIST and TAP
 -----------------------
@@ -667,12 +671,18 @@ Block                                         43 to 46
 
 At 46 mW the block draws 1.45 W/mm2 and 73 mA at 0.63 V, about 12 mA
 for each of the six VDD bumps. The static drop is limited to 3% of
-each rail, which at the SS supply of 0.63 V is 18.9 mV on VDD and
-18.9 mV on VSS, measured from the bump feed points to the cell pins.
+each rail, measured from the bump feed points to the cell pins. The
+sign-off analysis uses the TT views and states the drop as a share of
+their 0.70 V supply, so the bar it checks is 21.0 mV on each rail. At
+the SS supply of 0.63 V the same 3% is 18.9 mV, which is the tighter
+reading, and the drop of each release run is given against both.
 As a first sizing figure the grid must keep the resistance from a bump
 to the cells it feeds under about 1.5 ohm. The grid is checked for IR
-at the floorplan, before placement is judged. IR results rest on the
-stated SRAM powers and are estimates.
+at the floorplan, before placement is judged.
+
+In release 1.0 (run 26) the drop is 13.0 mV on VDD and 13.6 mV on VSS,
+which is 1.86% and 1.94% of 0.70 V, or 2.07% and 2.15% of 0.63 V. IR
+results rest on the stated SRAM powers and are estimates.
 
 The sign-off analysis takes each cell's power from its Liberty view at
 TT and 0.7 V, with the activity of the workload run on the final
@@ -819,18 +829,21 @@ tightest input budget, 650 ps. In capture the core ports keep these
 budgets against ``clk``, and only the APB, TAP and scan ports use the
 8.0 ns ``tck`` budget. APB ports have 4.0 ns of the 10 ns ``pclk``
 cycle and TAP and scan ports 8.0 ns of the 20 ns ``tck`` cycle.
-``tap_tdo`` is launched on the falling edge of ``tck`` and so has
-20 - 10 - 8.0 = 2.0 ns inside the block, less uncertainty. Each port is
+``tap_tdo`` is launched on the falling edge of ``tck``, 6 ns after the
+rise that its budget counts from, and so has 20 - 6 - 8.0 = 6.0 ns
+inside the block, less uncertainty. Each port is
 driven by BUFx4_ASAP7_75t_R and loaded with 10 fF.
 
 12. Verification
 ================
 
-The runs of this section were made at the RTL of this release. The
-floorplan check and the scan shift simulation have been run on the
-placed database, and the four-state reset check on the synthesized
-netlist. ``signoff ir``, ``signoff slack`` and capture-mode timing need
-the routed database and have not been run yet.
+The runs of this section were made on the frozen RTL (section 12.5).
+Every check of the sign-off command, the static IR drop, the setup and
+hold of all four modes (capture included) and the gate-level runs among
+them, has been run on the final database of the release run, a whole
+``make signoff`` from a clean checkout. Its figures, and the run that
+made each, are given in the README of the repository and in the runs
+folder.
 
 12.1 Testbench
 --------------
@@ -884,16 +897,17 @@ Run                   Content
                       by the scrub, double errors in each half of every bank
 ====================  ===============================================================
 
-Every run passes under the sign-off command
-``signoff --only lock,design,bench,mutants,coverage``, whose results
-are given in the table below.
+Every run passes under the sign-off command. The table below gives the
+function checks of the release 1.0 run (run 26 of the runs folder).
 
 ============================  ==========================================
 Check                         Result
 ============================  ==========================================
 lock, design, bench           PASS, all eleven runs
-mutants                       PASS, 50 of 50 caught
-coverage                      PASS, over 90% of lines and of branches
+mutants                       PASS, 30 of 30 caught, and 20 of 20
+                              control mutants
+coverage                      PASS, 98.3% of lines and 95.3% of branches,
+                              against at least 90%
 line_updates_per_kcycle       2001, against at least 2,000
 ============================  ==========================================
 
