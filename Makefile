@@ -173,6 +173,7 @@ picture: scripts/gds_picture.py
 -include flow/views.mk
 -include flow/timing_model.mk
 -include scripts/checks.mk
+-include scripts/scan_enable.mk
 -include scripts/bist_faults.mk
 -include scripts/test_access.mk
 -include scripts/loc.mk

@@ -210,9 +210,13 @@ every mode. The protocol must observe the rules below.
   ``scan_en`` edge to three after it, so the clock switch happens while
   both clocks are low.
 - ``clk`` keeps running. After ``scan_en`` falls the pulse controller
-  gives two ``clk`` pulses, or one when SCAN_CTRL bit 0 is set,
-  starting 4 to 8 ``clk`` cycles after the fall. SCAN_CTRL bits 2:1
-  report the pulse count of the last capture.
+  gives two ``clk`` pulses, or one when SCAN_CTRL bit 0 is set. The
+  first pulse comes on the fifth ``clk`` edge after the edge on which
+  the controller's synchronizer takes ``scan_en`` low, and the second on
+  the sixth. Counted at the pins, the first pulse is the 5th to 7th
+  rise of ``clk`` after the fall of ``scan_en``, depending on their
+  phase, and the 6th with the ``clk`` phase of the STIL description.
+  SCAN_CTRL bits 2:1 report the pulse count of the last capture.
 - A ``tck`` pulse while ``scan_en`` is low captures the APB-domain
   flops. The core flops see only the pulses of the controller.
 - The chip's completion stage and register files are not clocked by the

@@ -552,10 +552,11 @@ table below.
      - 1
      - 0
      - Core logic gets two ``clk`` pulses (one when SCAN_CTRL[0] is
-       set), starting between 4 and 8 ``clk`` cycles after ``scan_en``
+       set), the first on the 5th to 7th ``clk`` rise after ``scan_en``
        falls; APB logic on ``tck``
 
-``tck`` must be low from at least 3 ``clk`` cycles before to 3 after
+``tck`` falls at the start of each 20 ns period and rises 14 ns into
+it. It must be low from at least 3 ``clk`` cycles before to 3 after
 each ``scan_en`` edge, so that the clock switch occurs while both of
 its inputs are low. In test mode the reset synchronizers pass their
 pins straight through.

@@ -29,7 +29,7 @@ BENCH         := model/ru_ref_model.sv tb/didgeridoo_ru_tb.sv
         shift-exception shift-hops
 
 checks: $(VIEWS) scan-shift chain-balance reset-x slvt-share core-shape clock-trees bist shift-exception \
-        bist-faults test-access loc
+        bist-faults test-access loc scan-enable
 
 # ==============================================================
 # Helpers
@@ -160,7 +160,7 @@ bist: $(CHECKS)/cells.v
 # Each check must fail on its case, for the item that the case names
 STUCK_MODELS  := $(subst tb/models/fakeram7_64x21.v,tests/cases/bist_stuck_check.v,$(MACRO_MODELS))
 
-checks-cases: $(CHECKS)/cells.v bist-faults-cases test-access-cases loc-cases
+checks-cases: $(CHECKS)/cells.v bist-faults-cases test-access-cases loc-cases scan-enable-cases
 	$(call scan_sim,$(CHECK_DB),tests/cases/scan_shift_skip_flop.tcl,$(CHECKS)/cases/scan)
 	$(call refuse,tests/cases/scan_shift_skip_flop.tcl,tclsh scripts/scan_shift.tcl $(CHECK_CHAINS) $(CHECKS)/cases/scan/trace.txt)
 	$(call refuse,tests/cases/chain_balance_no_lockup.tcl,CHECK_DESIGN=$(CHECK_DB) CHECK_CHAINS=$(CHECK_CHAINS) \

@@ -4,6 +4,7 @@
 # ==============================================================
 #   python3 scripts/stil_write.py CHAINS NETLIST OUT [--no-cells]
 
+import os
 import re
 import sys
 
@@ -11,25 +12,61 @@ import sys
 # Protocol values
 # ==============================================================
 
+# The tck waveform is that of the SDCs: constraints/tck.sdc defines it once,
+# as 'set NAME VALUE' lines in ps, and gives the reasons for its edges.
+TCK_SDC = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "constraints", "tck.sdc")
+
+
+def read_tck(path):
+    values = {}
+    with open(path) as source:
+        for line in source:
+            if re.match(r"\s*(#|$)", line):
+                continue
+            found = re.match(r"\s*set\s+(tck_period|tck_rise|tck_fall)\s+(\d+)\s*$", line)
+            if not found:
+                print(f"FAIL stil     unparsed line in {path}: {line.rstrip()}")
+                sys.exit(1)
+            values[found.group(1)] = int(found.group(2))
+    for name in ("tck_period", "tck_rise", "tck_fall"):
+        if name not in values:
+            print(f"FAIL stil     {path} does not set {name}")
+            sys.exit(1)
+    # Inputs change at the tck fall, which opens each tester period
+    if values["tck_fall"] % values["tck_period"] != 0 or not 0 < values["tck_rise"] < values["tck_period"]:
+        print(f"FAIL stil     {path}: tck must fall at the period's start and rise inside it")
+        sys.exit(1)
+    return values
+
+
+TCK            = read_tck(TCK_SDC)
+
 # Every table has the tck period. clk runs free at 17 pulses a period,
 # 1176.5 ps, slightly slower than the 1176 ps core period, because a
 # tester period must hold a whole number of them.
-PERIOD_PS      = 20000
+PERIOD_PS      = TCK["tck_period"]
 CLK_PULSES     = 17
 CLK_PHASE_PS   = 250
 
-# tck rises 14 ns into the period and falls at its start. Inputs then
-# change 6 ns after the previous rise, inside the 8 ns port budget, and
-# outputs are strobed 14 ns after it, past the 12 ns the output budget
-# allows. A 50% tck with its rise at 10 ns would put the inputs 2 ns
-# outside the budget.
-TCK_RISE_PS    = 14000
+# Inputs change at the tck fall and outputs are strobed 8 ns into the
+# period, as constraints/tck.sdc explains.
+TCK_RISE_PS    = TCK["tck_rise"]
 STROBE_PS      = 8000
 CAPTURE_STROBE = 18000
+
+# ru_occ gives its first capture pulse 5 clk periods after the clk edge
+# on which its synchronizer takes scan_en low. The first clk rise of a
+# period comes far enough after the fall for that edge to take it.
+PULSE_PERIODS  = 5
 
 IR_SCAN_CTRL   = "0100"
 SCAN_CTRL_BITS = 3
 ONE_PULSE      = 0
+
+# The ports that face the core's completion stage and register files
+CORE_PORTS     = ("cmp_valid", "cmp_data", "err_valid", "rld_ready", "cmp_credit", "cmp_error", "rld_valid",
+                  "rld_data", "rld_line", "rld_poison", "rld_last", "refetch_valid", "refetch_thread",
+                  "refetch_fail")
 
 CLOCKS         = ("clk", "pclk", "tck")
 TEST_PINS      = ("test_mode", "scan_en", "tap_trst_n", "tap_tms", "tap_tdi", "tap_tdo",
@@ -140,6 +177,13 @@ def clock_events():
     return " ".join(events)
 
 
+def capture_pulses():
+    step = PERIOD_PS / CLK_PULSES
+    first = CLK_PHASE_PS + PULSE_PERIODS * step
+    count = 1 if ONE_PULSE else 2
+    return PULSE_PERIODS + 1, [round(first + pulse * step) for pulse in range(count)]
+
+
 def expected(bits, inversion):
     return "".join("HL"[int(bit)] if inversion else "LH"[int(bit)] for bit in bits)
 
@@ -189,6 +233,12 @@ def main():
     scan_outputs = [chain["scan_out"] for chain in chains]
     func_inputs  = [name for name in data_inputs if name not in TEST_PINS and name not in scan_inputs]
     func_outputs = [name for name in outputs if name not in TEST_PINS and name not in scan_outputs]
+    core_inputs  = [name for name in func_inputs if name.split("[")[0] in CORE_PORTS]
+    core_outputs = [name for name in func_outputs if name.split("[")[0] in CORE_PORTS]
+    apb_outputs  = [name for name in func_outputs if name not in core_outputs]
+    missing      = sorted(set(CORE_PORTS) - {name.split("[")[0] for name in core_inputs + core_outputs})
+    if missing:
+        fail(f"core ports {', '.join(missing)} are not ports of {netlist}")
     longest      = max(chain["flops"] for chain in chains)
 
     text = []
@@ -222,6 +272,8 @@ def main():
     test_inputs  = [name for name in data_inputs if name in TEST_PINS]
     test_outputs = [name for name in outputs if name in TEST_PINS]
     for group, members in (("func_inputs", func_inputs), ("func_outputs", func_outputs),
+                           ("core_inputs", core_inputs), ("core_outputs", core_outputs),
+                           ("apb_outputs", apb_outputs),
                            ("scan_inputs", scan_inputs), ("scan_outputs", scan_outputs),
                            ("data_inputs", ["func_inputs"] + test_inputs + ["scan_inputs"]),
                            ("all_inputs", ["data_inputs"] + [name for name in inputs if name in CLOCKS]),
@@ -303,15 +355,22 @@ def main():
     put(f'            V {{ "scan_inputs" = {hashes_in}; "scan_outputs" = {hashes_out}; "tck" = P; }}')
     put("        }")
     put("    }")
+    edge, pulses = capture_pulses()
     put('    "capture" {')
     put('        W "capture_timing";')
-    put("        Ann {* launch on capture: with SCAN_CTRL[0] clear, as loaded by test_setup, the pulse *}")
-    put("        Ann {* controller gives the core two clk pulses 4 to 8 clk cycles after scan_en falls *}")
+    put("        Ann {* launch on capture: with SCAN_CTRL[0] clear, as loaded by test_setup, the pulse controller *}")
+    rises = " and ".join(f"{edge + index}th" for index in range(len(pulses)))
+    put(f"        Ann {{* passes the core the {rises} clk rise after scan_en falls, at"
+        f" {' and '.join(str(time) for time in pulses)} ps of that period *}}")
     put("        Ann {* tck stays low a whole period before and after each scan_en edge; APB flops hold *}")
-    put(f'        V {{ "test_mode" = 1; "scan_en" = 1; "tck" = 0; "all_outputs" = {packed("X" * len(outputs))}; }}')
-    put(f'        V {{ "scan_en" = 0; "func_inputs" = {packed("#" * len(func_inputs))}; }}')
+    put("        Ann {* core ports: core_inputs, part of func_inputs, are applied with scan_en still high and held *}")
+    put("        Ann {* through the capture and the next load_unload; core_outputs are not strobed, because the *}")
+    put("        Ann {* completion stage of the chip is not clocked by this block's pulse controller *}")
+    put(f'        V {{ "test_mode" = 1; "scan_en" = 1; "tck" = 0; "func_inputs" = {packed("#" * len(func_inputs))};')
+    put(f'            "all_outputs" = {packed("X" * len(outputs))}; }}')
+    put('        V { "scan_en" = 0; }')
     put("        V { }")
-    put(f'        V {{ "func_outputs" = {packed("#" * len(func_outputs))}; }}')
+    put(f'        V {{ "apb_outputs" = {packed("#" * len(apb_outputs))}; }}')
     put(f'        V {{ "all_outputs" = {packed("X" * len(outputs))}; }}')
     put("    }")
     put("}")
@@ -396,7 +455,7 @@ def main():
         put("    }")
     put("    Ann {* one launch-on-capture cycle, then its pulse count read over the TAP *}")
     put(f'    Call "capture" {{ "func_inputs" = {packed("0" * len(func_inputs))};'
-        f' "func_outputs" = {packed("X" * len(func_outputs))}; }}')
+        f' "apb_outputs" = {packed("X" * len(apb_outputs))}; }}')
     put('    Macro "pulse_count";')
     put("}")
 

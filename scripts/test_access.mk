@@ -6,11 +6,12 @@
 DESIGN           ?= didgeridoo_ru
 BUILD            ?= build
 
-ACCESS           := $(BUILD)/test_access
-ACCESS_VIEWS     := $(BUILD)/views
+ACCESS           ?= $(BUILD)/test_access
+ACCESS_VIEWS     ?= $(BUILD)/views
 ACCESS_DB        ?= $(BUILD)/final/$(DESIGN).odb
 ACCESS_PORTS     ?= $(BUILD)/final/$(DESIGN).v
 ACCESS_CHAINS    ?= $(BUILD)/place/scan_chains.txt
+ACCESS_SDC       ?= constraints/shift.sdc
 ORDER_FILE       := $(ACCESS_VIEWS)/$(DESIGN).chains
 STIL_FILE        := $(ACCESS_VIEWS)/$(DESIGN).stil
 
@@ -21,14 +22,14 @@ ACCESS_VERILATOR := verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-s
 ACCESS_SIM       := $(ACCESS)/obj/stil_shift
 ACCESS_LIMIT     := timeout 600
 
-.PHONY: test-access test-access-cases test-access-order test-access-stil access-force
+.PHONY: test-access test-access-cases test-access-order test-access-stil test-access-tck access-force
 
 # ==============================================================
 # Helpers
 # ==============================================================
 
 # Logs of report and refuse go to this folder
-test-access test-access-cases test-access-order test-access-stil: CHECKS = $(ACCESS)
+test-access test-access-cases test-access-order test-access-stil test-access-tck: CHECKS = $(ACCESS)
 
 # $(ACCESS_PLAY) STIL FOLDER turns a STIL file into events, plays them on
 # the netlist and judges the trace. A run that stops early leaves strobes
@@ -53,6 +54,12 @@ test-access-order:
 
 test-access-stil: test-access-order
 	$(call report,stil_write,python3 scripts/stil_write.py $(ORDER_FILE) $(ACCESS_PORTS) $(STIL_FILE))
+
+# $(call tck_check,STIL) compares every tck waveform of the STIL with the tck of the shift constraints
+tck_check = STIL_FILE=$(1) CHECK_DESIGN=$(ACCESS_DB) CHECK_SDC=$(ACCESS_SDC) $(ACCESS_OPENROAD) scripts/stil_tck.tcl
+
+test-access-tck: test-access-stil
+	$(call report,stil_tck,$(call tck_check,$(STIL_FILE)))
 
 # ==============================================================
 # Gate-level testbench
@@ -81,7 +88,7 @@ $(ACCESS_SIM): $(ACCESS)/cells.v $(ACCESS)/$(DESIGN).v scripts/stil_shift_tb.sv 
 # Shift driven from the STIL
 # ==============================================================
 
-test-access: test-access-stil $(ACCESS_SIM)
+test-access: test-access-tck $(ACCESS_SIM)
 	@mkdir -p $(ACCESS)/shift
 	$(call report,stil_shift,$(ACCESS_PLAY) $(STIL_FILE) $(ACCESS)/shift)
 
@@ -98,3 +105,4 @@ test-access-cases: $(ACCESS_SIM)
 	    $(ACCESS)/cases/chain_short)
 	$(call refuse,tests/cases/stil_shift_scan_en.stil,$(ACCESS_PLAY) tests/cases/stil_shift_scan_en.stil \
 	    $(ACCESS)/cases/shift_scan_en)
+	$(call refuse,tests/cases/stil_tck_half_duty.stil,$(call tck_check,tests/cases/stil_tck_half_duty.stil))
