@@ -44,6 +44,15 @@ read_spef -corner slow build/eco/before.spef
 read_spef -corner fast build/eco/before.spef
 set_dont_use $dont_use_cells
 
+# The flow's SDC leaves the scan inputs without a hold check, since its
+# chains run on the functional clocks. Shift times the port-to-head paths
+# on the same trees, so they get a hold check here on every clock that a
+# head can have, and the heads' cells are sized from its slack.
+unset_path_exceptions -hold -from [get_ports {scan_in[*]}]
+foreach clock {clk pclk tck} {
+    set_input_delay -clock $clock -min 0 -add_delay [get_ports {scan_in[*]}]
+}
+
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
@@ -168,20 +177,8 @@ dict for {endpoint need} $needs {
         if {$slack ne ""} { dict set start $corner $slack }
     }
 
-    # An endpoint that this session does not time gets the cells that
-    # the kit's slowest-case HB4xp67 delays call for (50 ps at SS and
-    # 28 ps at FF), and is listed.
     if {[dict size $start] < [dict size $need]} {
-        set cells 0
-        dict for {corner amount} $need {
-            set cells [expr {max($cells, int(ceil($amount / [dict get {slow 50.0 fast 28.0} $corner])))}]
-        }
-        for {set index 0} {$index < $cells} {incr index} {
-            insert_buffer -buffer_cell $hold_cell -load_pins $pin -buffer_name eco_hold_$count
-            incr count
-        }
-        puts [format "ECO: %2d hold cells ahead of %s, from fixed delays: no hold path in this session" $cells $endpoint]
-        continue
+        utl::error FLW 44 "$endpoint misses hold in a mode but has no hold path in this session"
     }
     set cells 0
     set short [dict keys $need]
@@ -224,10 +221,11 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: [llength $moved] new or resized cells"
 
-# A hold cell placed against a register left its SE pin without an
-# access point for the router (DRT-1231 in run 24), so new and resized
-# cells keep one site free on each side. That alone did not prevent the
-# stop; flow/eco_route.tcl handles the pins that still have none.
+# New and resized cells keep one site free on each side. The padding was
+# put in against the DRT-1231 stop of run 24 and did not prevent it,
+# since no new or resized cell lies within 15 um of that register. It
+# stays so that the repair places its cells as in run 26. The stop came
+# from a kept wire, which flow/eco_dr.tcl now routes again.
 set_placement_padding -instances [lmap name $moved { get_cells $name }] -left 1 -right 1
 detailed_placement
 foreach inst [$block getInsts] {

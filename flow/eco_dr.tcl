@@ -2,7 +2,8 @@
 # eco_dr.tcl  Detailed routing of the closing repair, in a session of its own
 # ==============================================================
 # Reads the database that eco.tcl wrote after its edits and global route,
-# takes the wires off the signal nets of the cells named, and routes.
+# takes the wires off the nets that the router's first pass cannot resume
+# and off the signal nets of the cells named, and routes.
 #   ECO_DR_IN     database to read (build/eco/unrouted.odb)
 #   ECO_DR_CELLS  cells whose signal nets lose their wires first, or empty
 #   ECO_DR_OUT    database to write once routing ends
@@ -12,24 +13,103 @@ source flow/corners.tcl
 read_db $::env(ECO_DR_IN)
 set block [ord::get_db_block]
 
-# A pin whose net is already routed gets no new access point, so the
-# router stopped with DRT-1231 on the SE pin of a register beside new
-# hold cells (run 24). Its cell's signal nets are routed again; the clock
-# net keeps its wires, so the tree stays as it was timed.
-set nets {}
+# ==============================================================
+# Kept wires that end on a pin at a worker edge
+# ==============================================================
+
+# On a routed database the router's first pass opens every worker, 7 by
+# 7 gcells tiled from the grid's origin, and takes a pin as a terminal
+# wherever a kept wire ends truncated, or a via sits, on the pin inside
+# the worker, edges included. If none of the pin's access points lies in
+# that worker, the router stops with DRT-1231. This stopped runs 24 to 26
+# on the SE pin of g_bank[1].u_bank.cme_data[147], whose M2 shape spans x
+# 62.851 to 63.869 um, with a wire end from the routing stage on the
+# worker edge at 63.840 um and every access point to the west of it.
+# Such nets are routed again from their guides, clock nets included.
+# Macro pins are left out. Eight of them have such an end in run 26, and
+# its second session routed clean with their wires kept.
+set dbu   [$block getDbUnitsPerMicron]
+set grid  [$block getGCellGrid]
+set edges [dict create x {} y {}]
+foreach axis {x y} lines [list [$grid getGridX] [$grid getGridY]] {
+    for {set index 0} {$index < [llength $lines]} {incr index 7} {
+        dict set edges $axis [lindex $lines $index] 1
+    }
+}
+
+proc pins_under {net x y layers} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} continue
+        foreach {layer rect} [join [$iterm getGeometries]] {
+            if {[$layer getName] in $layers && $x >= [$rect xMin] && $x <= [$rect xMax]
+                && $y >= [$rect yMin] && $y <= [$rect yMax]} {
+                lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+                break
+            }
+        }
+    }
+    return $pins
+}
+
+set edge_nets {}
+set decoder [odb::dbWireDecoder]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    $decoder begin [$net getWire]
+    set x ""
+    set y ""
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        set layers {}
+        if {$op == $odb::dbWireDecoder_POINT} {
+            lassign [$decoder getPoint] x y
+        } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
+            lassign [$decoder getPoint_ext] x y extension
+            if {$extension == 0} { set layers [list [[$decoder getLayer] getName]] }
+        } elseif {$op == $odb::dbWireDecoder_TECH_VIA || $op == $odb::dbWireDecoder_VIA} {
+            set via [expr {$op == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+            set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        }
+        if {![llength $layers] || $x eq ""} continue
+        if {![dict exists $edges x $x] && ![dict exists $edges y $y]} continue
+        foreach pin [pins_under $net $x $y $layers] {
+            puts [format "ECO route: %s (%s) loses its wires, it ends on %s at %.3f %.3f um on a worker edge" \
+                [$net getName] [$net getSigType] $pin [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+            dict set edge_nets [$net getName] 1
+        }
+    }
+}
+
+# ==============================================================
+# Cells named after a stop
+# ==============================================================
+
+# Guard for a stop that the scan above does not foresee. The cell of each
+# pin that a session names in DRT-1231 has its signal nets routed again
+# in the next, which takes the kept wire ends off that pin. The clock net
+# keeps its wires, so the tree stays as it was timed.
+set cell_nets {}
 foreach name $::env(ECO_DR_CELLS) {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} { utl::error FLW 46 "no cell $name in $::env(ECO_DR_IN)" }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} { dict set nets [$net getName] 1 }
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} { dict set cell_nets [$net getName] 1 }
     }
 }
-foreach name [dict keys $nets] {
+if {[llength $::env(ECO_DR_CELLS)]} {
+    puts "ECO route: guard after DRT-1231, [dict size $cell_nets] nets of [llength $::env(ECO_DR_CELLS)] named cells lose their wires"
+}
+
+foreach name [lsort -unique [concat [dict keys $edge_nets] [dict keys $cell_nets]]] {
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-puts "ECO route: [dict size $nets] nets of [llength $::env(ECO_DR_CELLS)] named cells lose their wires"
+puts "ECO route: [dict size $edge_nets] nets with an end on a pin at a worker edge lose their wires"
+
+# ==============================================================
+# Routing
+# ==============================================================
 
 # The same fixed count as the routing stage, so the routes repeat
 set_thread_count 12

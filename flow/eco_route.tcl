@@ -2,11 +2,12 @@
 # eco_route.tcl  Routing of the closing repair, and its timing after
 # ==============================================================
 # Loads no database itself. Each detailed routing runs in a session of
-# flow/eco_dr.tcl on the database that eco.tcl wrote after its edits.
-# Should the router stop on a pin without access point (DRT-1231), the
-# signal nets of that pin's cell lose their wires in the next session as
-# well, and routing starts again from the same database, up to four
-# sessions. The cells named accumulate from session to session.
+# flow/eco_dr.tcl on the database that eco.tcl wrote after its edits, and
+# one session is expected. Should the router still stop on a pin without
+# access point (DRT-1231), the signal nets of that pin's cell lose their
+# wires in the next session as well, and routing starts again from the
+# same database, up to four sessions. The cells named accumulate from
+# session to session.
 # The repaired database is then extracted and every mode timed again.
 
 source flow/eco_common.tcl
@@ -21,6 +22,7 @@ if {[file exists $unrouted]} {
         set ::env(ECO_DR_OUT)   build/eco/$design.odb
         if {![catch {exec openroad -no_init -exit -threads 12 flow/eco_dr.tcl >& $log}]} {
             puts "ECO route: session $attempt routed, see $log"
+            if {$attempt > 1} { puts "ECO route: the guard took [expr {$attempt - 1}] extra sessions" }
             break
         }
         set stream [open $log]
@@ -32,7 +34,7 @@ if {[file exists $unrouted]} {
         }
         foreach pin $pins {
             dict set cells [string range $pin 0 [expr {[string last / $pin] - 1}]] 1
-            puts "ECO route: session $attempt stopped on $pin without access point (DRT-1231)"
+            puts "ECO route: guard acts, session $attempt stopped on $pin without access point (DRT-1231)"
         }
     }
     set markers [count_markers build/eco/drc.rpt]
