@@ -154,6 +154,7 @@ ci:
 signoff: final early-ir
 	$(SIGNOFF) --out $(BUILD)/signoff/full
 	$(MAKE) --no-print-directory -k checks shift-hops CHECK_SPEF=$(BUILD)/final/$(DESIGN).spef
+	$(MAKE) --no-print-directory -j4 macro-timing
 
 # ==============================================================
 # README picture
@@ -174,6 +175,7 @@ picture: scripts/gds_picture.py
 -include flow/timing_model.mk
 -include scripts/checks.mk
 -include scripts/scan_enable.mk
+-include scripts/macro_timing.mk
 -include scripts/bist_faults.mk
 -include scripts/test_access.mk
 -include scripts/loc.mk

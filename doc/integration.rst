@@ -364,3 +364,47 @@ bist_faults/bist_results_*.txt     BIST results of the final netlist, named
 
 The Didgeridoo-RU interface document, the block specification and these
 notes complete the hand-off.
+
+10. Memory timing
+=================
+
+The kit provides one view of each SRAM, at 0.7 V and 25 C, and it
+serves both sign-off corners. The block is closed against that view
+with 10% added to the macros' delays and to their setup and hold
+times, at SS and at FF. The memories that replace the kit's must
+therefore meet the timing in the table below at each corner, which is
+the same for the three macro types.
+
+===========================  ==========  ==========
+Parameter                    SS          FF
+===========================  ==========  ==========
+Clock to read data, latest   239.8 ps    239.8 ps
+Clock to read data, earliest 196.2 ps    196.2 ps
+Setup time, largest          55.0 ps     55.0 ps
+Hold time, largest           55.0 ps     55.0 ps
+===========================  ==========  ==========
+
+The kit's standard cells are 1.48 times slower at SS than at TT and
+0.69 times as slow at FF (the 90th and 10th percentiles of the cell
+arcs on the macro paths), and their setup and hold times change by up
+to 1.76 and 2.09 times. Memories that scaled the same way would leave
+the block with the slacks in the table below. This exposure is measured
+by ``make macro-timing`` on the final database. It rests on the kit's
+typical SRAM views and is an estimate.
+
+==========================  ==============  ==============
+Paths                       SS setup        FF hold
+==========================  ==============  ==============
+Read into the SYN stage     +194.1 ps       +70.6 ps
+Write-back into the banks   +111.0 ps       -56.4 ps
+Staging write               +531.2 ps       -53.1 ps
+Staging read                +633.0 ps       +51.4 ps
+BIST                        +26.7 ps        -42.8 ps
+==========================  ==============  ==============
+
+The write paths into the macros miss hold at FF by up to 56 ps at this
+scaling, and the binding figure for a replacement memory is its hold
+time at FF. With the kit's views these paths meet hold by 3.3 ps, so a
+memory whose FF hold time exceeds 58 ps (64x21), 62 ps (two-port) or
+72 ps (64x256), derates included, is not covered by this release.
+

@@ -834,6 +834,17 @@ rise that its budget counts from, and so has 20 - 6 - 8.0 = 6.0 ns
 inside the block, less uncertainty. Each port is
 driven by BUFx4_ASAP7_75t_R and loaded with 10 fF.
 
+11.3 Memories
+-------------
+
+The SRAM views are typical only (0.7 V, 25 C) and serve both corners.
+The block is closed against them with 10% added to the macros' delays
+and to their setup and hold times. The timing that replacement memories
+must meet at SS and FF, and the slack that the block would have if the
+memories scaled from TT as the kit's standard cells do, are given in the
+Didgeridoo-RU integration notes, section 10. Closing at that scaled
+timing is the work of release 1.1, whose RTL may change.
+
 12. Verification
 ================
 

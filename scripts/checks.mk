@@ -160,7 +160,7 @@ bist: $(CHECKS)/cells.v
 # Each check must fail on its case, for the item that the case names
 STUCK_MODELS  := $(subst tb/models/fakeram7_64x21.v,tests/cases/bist_stuck_check.v,$(MACRO_MODELS))
 
-checks-cases: $(CHECKS)/cells.v bist-faults-cases test-access-cases loc-cases scan-enable-cases
+checks-cases: $(CHECKS)/cells.v bist-faults-cases test-access-cases loc-cases scan-enable-cases macro-timing-cases
 	$(call scan_sim,$(CHECK_DB),tests/cases/scan_shift_skip_flop.tcl,$(CHECKS)/cases/scan)
 	$(call refuse,tests/cases/scan_shift_skip_flop.tcl,tclsh scripts/scan_shift.tcl $(CHECK_CHAINS) $(CHECKS)/cases/scan/trace.txt)
 	$(call refuse,tests/cases/chain_balance_no_lockup.tcl,CHECK_DESIGN=$(CHECK_DB) CHECK_CHAINS=$(CHECK_CHAINS) \
