@@ -179,6 +179,7 @@ picture: scripts/gds_picture.py
 -include scripts/bist_faults.mk
 -include scripts/test_access.mk
 -include scripts/loc.mk
+-include scripts/sdf.mk
 
 # ==============================================================
 # Models
