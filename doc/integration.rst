@@ -63,8 +63,13 @@ tck    148.6 / 129.3    108.7 / 94.7     86.8 / 75.9
 =====  ===============  ===============  ===============
 
 The models hold the derates in their arcs, so the chip must not derate
-the block instance again. They are scalar at the budgets' BUFx4 drive
-and 10 fF load. Only the func mode is modelled. In shift the scan, core
+the block instance again. Setup and hold arcs are tables over the pin
+transition (seven values, from a BUFx16f to a BUFx2 drive), and
+clock-to-output arcs and their output transitions are tables over the
+load (1 to 80 fF). Both are taken at the clock pin transition of the
+budgets' BUFx4 drive. The model check compares each port with the flat
+block at three points (BUFx4 and 10 fF, BUFx16f and 60 fF, BUFx2 and
+1.5 fF) within 5 ps. Only the func mode is modelled. In shift the scan, core
 and APB ports are timed against ``tck`` with 8.0 ns budgets, and in
 capture the core ports keep their func budgets against the pulses of
 the controller, as section 6 and the mode constraints give them, so

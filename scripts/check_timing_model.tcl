@@ -1,7 +1,7 @@
 # ==============================================================
 # check_timing_model.tcl  Port slack of the model against the block
 # ==============================================================
-# CHECK_STAGE=flat CHECK_CORNER=SS CHECK_DIR=dir openroad -exit scripts/check_timing_model.tcl
+# CHECK_STAGE=flat CHECK_CORNER=SS CHECK_DIR=dir [CHECK_BUILD=build] [CHECK_VIEWS=dir] openroad -exit scripts/check_timing_model.tcl
 # CHECK_STAGE=top CHECK_CORNER=SS CHECK_DIR=dir CHECK_MODEL=X.lib CHECK_SLACKS=X.txt sta -exit scripts/check_timing_model.tcl
 
 set design    didgeridoo_ru
@@ -12,37 +12,58 @@ set stage     $::env(CHECK_STAGE)
 set tolerance 5.0
 set failed    0
 
+# Drive of the data inputs and load of the outputs at each point. The
+# clock ports keep the budgets' BUFx4, at which the model's tree is timed.
+set points {
+    nominal  BUFx4_ASAP7_75t_R    10
+    strong   BUFx16f_ASAP7_75t_R  60
+    weak     BUFx2_ASAP7_75t_R    1.5
+}
+
 proc result {item ok message} {
     global failed
-    puts [format "%-4s %-10s %s" [expr {$ok ? "PASS" : "FAIL"}] $item $message]
+    puts [format "%-4s %-12s %s" [expr {$ok ? "PASS" : "FAIL"}] $item $message]
     if {!$ok} { incr failed }
 }
 
 proc ps {seconds} { expr {1e12 * $seconds} }
 
-# Worst setup and hold slack of every signal port but the clocks, in ps
-# or none. A port that meets no pin inside is none, since the timer gives
-# its vertex a slack without any path.
-proc port_slacks {file {unconnected {}}} {
-    set clocks {}
-    foreach clock [all_clocks] { foreach pin [$clock sources] { lappend clocks [get_full_name $pin] } }
+# Worst setup and hold slack of every signal port but the clocks at one
+# point, in ps or none. A port that meets no pin inside is none, since
+# the timer gives its vertex a slack without any path.
+proc port_slacks {point {unconnected {}}} {
+    set clocks [clock_ports]
     set bits {}
     foreach port [get_ports *] {
         foreach bit [get_ports [get_full_name $port]] { dict set bits [get_full_name $bit] $bit }
     }
-    set out [open $file w]
+    set lines {}
     foreach port [lsort -dictionary [dict keys $bits]] {
         set bit       [dict get $bits $port]
         set direction [get_property $bit direction]
         if {$direction ni {input output} || $port in $clocks} continue
-        set line [list $port $direction]
+        set line [list $point $port $direction]
         foreach side {max min} {
             set slack [expr {$port in $unconnected ? "none" : [get_property $bit slack_$side]}]
             lappend line [expr {[string is double -strict $slack] && abs($slack) < 1e9 ? [format %.2f $slack] : "none"}]
         }
-        puts $out $line
+        lappend lines $line
     }
-    close $out
+    return $lines
+}
+
+proc clock_ports {} {
+    set names {}
+    foreach clock [all_clocks] { foreach pin [$clock sources] { lappend names [get_full_name $pin] } }
+    return $names
+}
+
+# Every input but the clocks takes the point's driver, every output its load
+proc apply_point {cell load} {
+    set clocks [clock_ports]
+    set data   [lmap port [all_inputs] { expr {[get_full_name $port] in $clocks ? [continue] : $port} }]
+    set_driving_cell -lib_cell $cell -pin Y $data
+    set_load $load [all_outputs]
 }
 
 # As sign-off times the block
@@ -59,7 +80,8 @@ if {$stage eq "flat"} {
     # ==============================================================
 
     source $platform/liberty_suppressions.tcl
-    set views [expr {[info exists ::env(CHECK_VIEWS)] ? $::env(CHECK_VIEWS) : "build/views/model/lib"}]
+    set build [expr {[info exists ::env(CHECK_BUILD)] ? $::env(CHECK_BUILD) : "build"}]
+    set views [expr {[info exists ::env(CHECK_VIEWS)] ? $::env(CHECK_VIEWS) : "$build/views/model/lib"}]
     foreach vt {LVT RVT SLVT} {
         foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
                        OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz} {
@@ -71,8 +93,8 @@ if {$stage eq "flat"} {
         read_liberty $platform/lib/NLDM/$macro.lib
     }
 
-    set spef build/signoff/full/parasitics/$corner.spef
-    read_db build/final/$design.odb
+    set spef $build/signoff/full/parasitics/$corner.spef
+    read_db $build/final/$design.odb
     read_spef $spef
     set ::clock_tree_built 1
     read_sdc constraints/func.sdc
@@ -87,7 +109,12 @@ if {$stage eq "flat"} {
         if {[[$bterm getNet] getSigType] ni {POWER GROUND} && ![llength [[$bterm getNet] getITerms]]} { lappend unconnected [$bterm getName] }
     }
     puts "INFO [llength $unconnected] ports meet no pin inside: $unconnected"
-    port_slacks $folder/flat_slack.txt $unconnected
+
+    # OpenSTA keeps the wire of a port's net as it was reduced with the
+    # old load, so the parasitics are read again at each point.
+    apply_point {*}[lrange $points 1 2]
+    read_spef $spef
+    set flat [port_slacks nominal $unconnected]
     write_sdc -no_timestamp -digits 4 $folder/func_effective.sdc
 
     # Arrival at each pin that a port budget refers to, latest and earliest
@@ -163,15 +190,50 @@ if {$stage eq "flat"} {
     puts $out "$design u_block ([join [lmap bus [dict keys $buses] { format "\n    .%s(%s)" $bus $bus }] ,]\n);\nendmodule"
     close $out
 
+    # ==============================================================
+    # Port slacks at the other points
+    # ==============================================================
+
+    foreach {point cell load} [lrange $points 3 end] {
+        apply_point $cell $load
+        read_spef $spef
+        lappend flat {*}[port_slacks $point $unconnected]
+        puts "INFO $point: $cell on the data inputs, $load fF on the outputs"
+    }
+    set out [open $folder/flat_slack.txt.new w]
+    puts $out [join $flat \n]
+    close $out
+    file rename -force $folder/flat_slack.txt.new $folder/flat_slack.txt
+
 } else {
+
+    # ==============================================================
+    # Model read back
+    # ==============================================================
+
+    # The chip's own cells supply the port drivers of the budgets.
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_220122.lib.gz
+    set model $::env(CHECK_MODEL)
+    sta::redirect_string_begin
+    set refused [catch {read_liberty $model} message]
+    set text [sta::redirect_string_end]
+    set warnings [lmap line [split $text \n] { expr {[regexp {^(Warning|Error)} $line] ? $line : [continue]} }]
+    if {$refused} { lappend warnings "Error: $message" }
+    foreach line [lrange $warnings 0 4] { puts "INFO OpenSTA: $line" }
+
+    # Yosys reads the syntax more strictly than OpenSTA, a missing
+    # semicolon for one, and prints nothing for a clean file.
+    set yosys_refused [catch {exec yosys -q -p "read_liberty -lib $model" 2>@1} said]
+    set said [string trim $said]
+    foreach line [lrange [split $said \n] 0 4] { if {$line ne ""} { puts "INFO yosys: $line" } }
+    result liberty [expr {!$refused && ![llength $warnings] && !$yosys_refused && $said eq ""}] \
+        "$corner: [file tail $model], [llength $warnings] warnings and errors from OpenSTA, yosys read_liberty -lib [expr {$yosys_refused || $said ne "" ? "complains" : "reads it cleanly"}]"
+    if {$refused} { exit 1 }
 
     # ==============================================================
     # Block as a model instance
     # ==============================================================
 
-    # The chip's own cells supply the port drivers of the budgets.
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_220122.lib.gz
-    read_liberty $::env(CHECK_MODEL)
     read_verilog $folder/wrapper.v
     link_design ${design}_top
     puts "INFO $corner: [file tail $::env(CHECK_MODEL)] as u_block, with the budgets of constraints/func.sdc"
@@ -205,6 +267,7 @@ if {$stage eq "flat"} {
 
     set left    {}
     set bounded {}
+    set held    {}
     foreach command $commands {
         set name [lindex $command 0]
         set words {}
@@ -230,6 +293,10 @@ if {$stage eq "flat"} {
             lappend words $word
         }
         if {$inner || $name eq "set_timing_derate"} { dict incr left $name; continue }
+        if {$name eq "set_case_analysis"} {
+            lassign [lindex $command end] kind names
+            if {$kind eq "ports"} { foreach port $names { dict set held $port 1 } }
+        }
         if {$name eq "set_max_delay" && "-ignore_clock_latency" in $words && [set at [lsearch $words -to]] >= 0} {
             lassign [lindex $command $at+2] kind names
             if {$kind eq "ports"} { foreach port $names { dict set bounded $port 1 } }
@@ -244,17 +311,25 @@ if {$stage eq "flat"} {
     dict for {name count} $left { puts "INFO not applied to the wrapper: $count $name" }
     signoff_settings
     sta::worst_slack_cmd max
-    port_slacks $::env(CHECK_SLACKS)
+    set top {}
+    foreach {point cell load} $points {
+        apply_point $cell $load
+        lappend top {*}[port_slacks $point]
+    }
+    set out [open $::env(CHECK_SLACKS) w]
+    puts $out [join $top \n]
+    close $out
 
     # ==============================================================
     # Comparison
     # ==============================================================
 
+    # {point {port {direction setup hold}}} of a slack file
     proc slacks {file} {
         set found {}
         foreach line [split [string trim [read [set in [open $file]]]] \n] {
-            if {[llength $line] != 4} { error "$file: cannot read '$line'" }
-            dict set found [lindex $line 0] [lrange $line 1 3]
+            if {[llength $line] != 5} { error "$file: cannot read '$line'" }
+            dict set found [lindex $line 0] [lindex $line 1] [lrange $line 2 4]
         }
         close $in
         return $found
@@ -262,35 +337,45 @@ if {$stage eq "flat"} {
     set flat [slacks $folder/flat_slack.txt]
     set top  [slacks $::env(CHECK_SLACKS)]
 
-    foreach {item column} {setup 1 hold 2} {
-        set compared 0
-        set worst    {}
-        set missing  {}
-        dict for {port figures} $flat {
-            if {![dict exists $top $port]} { lappend missing "$port absent"; continue }
-            set block [lindex $figures $column]
-            set model [lindex [dict get $top $port] $column]
-            if {[dict exists $bounded $port]} {
-                if {$block ne "none" || $model ne "none"} {
-                    puts [format "INFO %-5s %-18s block %9s  model %9s  not compared" $item $port $block $model]
+    foreach {point cell load} $points {
+        if {![dict exists $flat $point] || ![dict exists $top $point]} {
+            result setup 0 "$corner: no slacks at the $point point"
+            continue
+        }
+        foreach {item column} {setup 1 hold 2} {
+            set name     [expr {$point eq "nominal" ? $item : "${item}_$point"}]
+            set compared 0
+            set worst    {}
+            set missing  {}
+            dict for {port figures} [dict get $flat $point] {
+                if {![dict exists $top $point $port]} { lappend missing "$port absent"; continue }
+                set block [lindex $figures $column]
+                set model [lindex [dict get $top $point $port] $column]
+                # A port held by case analysis has no path, and the timer
+                # gives the flat block's port a slack from its input delay alone.
+                if {[dict exists $held $port]} continue
+                if {[dict exists $bounded $port]} {
+                    if {$point eq "nominal" && ($block ne "none" || $model ne "none")} {
+                        puts [format "INFO %-5s %-18s block %9s  model %9s  not compared" $item $port $block $model]
+                    }
+                    continue
                 }
-                continue
+                if {$block eq "none" && $model eq "none"} continue
+                if {$block eq "none" || $model eq "none"} { lappend missing "$port block $block model $model"; continue }
+                incr compared
+                lappend worst [list [expr {$model - $block}] $port $block $model]
             }
-            if {$block eq "none" && $model eq "none"} continue
-            if {$block eq "none" || $model eq "none"} { lappend missing "$port block $block model $model"; continue }
-            incr compared
-            lappend worst [list [expr {$model - $block}] $port $block $model]
+            set worst [lsort -real -decreasing -index 0 [lmap row $worst { linsert $row 0 [expr {abs([lindex $row 0])}] }]]
+            set over  [lmap row $worst { if {[lindex $row 0] <= $tolerance} continue; set row }]
+            foreach row [lrange $over 0 9] {
+                lassign $row size difference port block model
+                puts [format "INFO %-12s %-18s block %9.1f  model %9.1f  difference %+7.1f ps" $name $port $block $model $difference]
+            }
+            foreach row [lrange $missing 0 9] { puts "INFO $name timed on one side only: $row" }
+            set largest [expr {[llength $worst] ? [format "%+.1f ps at %s" [lindex $worst 0 1] [lindex $worst 0 2]] : "none"}]
+            result $name [expr {$compared > 0 && ![llength $over] && ![llength $missing]}] \
+                "$corner $point ($cell, $load fF): $compared ports, [llength $over] beyond $tolerance ps, [llength $missing] timed on one side only; largest difference $largest"
         }
-        set worst [lsort -real -decreasing -index 0 [lmap row $worst { linsert $row 0 [expr {abs([lindex $row 0])}] }]]
-        set over  [lmap row $worst { if {[lindex $row 0] <= $tolerance} continue; set row }]
-        foreach row [lrange $over 0 9] {
-            lassign $row size difference port block model
-            puts [format "INFO %-5s %-18s block %9.1f  model %9.1f  difference %+7.1f ps" $item $port $block $model $difference]
-        }
-        foreach row [lrange $missing 0 9] { puts "INFO $item timed on one side only: $row" }
-        set largest [expr {[llength $worst] ? [format "%.1f ps at %s" [lindex $worst 0 0] [lindex $worst 0 2]] : "none"}]
-        result ${item} [expr {$compared > 0 && ![llength $over] && ![llength $missing]}] \
-            "$corner: $compared ports, [llength $over] beyond $tolerance ps, [llength $missing] timed on one side only; largest difference $largest"
     }
 }
 

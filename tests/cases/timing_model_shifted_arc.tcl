@@ -11,12 +11,14 @@ set in [open $good]
 set out [open $bad w]
 set shifted 0
 while {[gets $in line] >= 0} {
-    if {[regexp {^(\s*cell_(?:rise|fall) \(scalar\) \{ values \(")([-0-9.]+)("\); \})$} $line -> head value tail]} {
-        set line $head[format %.4f [expr {$value + 25.0}]]$tail
+    if {[regexp {^(\s*cell_(?:rise|fall) \(delay_\w+\) \{ values \(")([-0-9., ]+)("\); \})$} $line -> head numbers tail]} {
+        set numbers [lmap value [split $numbers ,] { format %.4f [expr {$value + 25.0}] }]
+        set line $head[join $numbers {, }]$tail
         incr shifted
     }
     puts $out $line
 }
 close $in
 close $out
-puts "Fault: $shifted clock-to-output times moved 25 ps later"
+if {!$shifted} { error "no clock-to-output table found in $good" }
+puts "Fault: $shifted clock-to-output tables moved 25 ps later"
