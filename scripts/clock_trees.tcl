@@ -124,13 +124,16 @@ foreach sink $sinks {
     lassign [pin_root [sta::sta_to_db_pin $pin]] tree inversions buffers
     if {$tree eq "none"} continue
 
-    # A sink behind an odd number of inverters is clocked by the falling
-    # edge, whose time is taken off its arrival. Times are in the kit's ps.
-    set arrival [get_property $pin arrival_max_rise]
-    if {$inversions % 2} {
-        set clock   [lindex [get_property $pin clocks] 0]
-        set arrival [expr {$arrival - [get_property $clock period] / 2.0}]
+    # The time of the clock edge that reaches the sink is taken off its
+    # arrival: the rise, or the fall behind an odd number of inverters.
+    # tck rises 14 ns into its period. Times are in the kit's ps.
+    set clock [lindex [get_property $pin clocks] 0]
+    if {$clock eq ""} {
+        result clocks 0 "no clock reaches [get_full_name $pin]"
+        continue
     }
+    set edge    [lindex [$clock waveform] [expr {$inversions % 2}]]
+    set arrival [expr {[get_property $pin arrival_max_rise] - 1e12 * $edge}]
     lappend arrivals($tree,$kind) $arrival
     if {$buffers > 0} { incr buffered($tree) }
 }
