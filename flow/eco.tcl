@@ -103,26 +103,6 @@ foreach net [$block getNets] {
     dict set before_pins [$net getName] [net_pins $net]
 }
 
-global_route -start_incremental
-
-# Port buffers. An input's buffer takes every load of the port; an
-# output's drives the port alone.
-proc sta_pin {iterm} {
-    sta::find_pin [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-}
-set count 0
-foreach bterm $bare_ports {
-    set name [$bterm getName]
-    if {[$bterm getIoType] eq "INPUT"} {
-        set loads [lmap iterm [[$bterm getNet] getITerms] { sta_pin $iterm }]
-        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $loads -buffer_name eco_port_$count
-    } else {
-        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_ports $name] -buffer_name eco_port_$count
-    }
-    puts "ECO: buffer at port $name"
-    incr count
-}
-
 # Hold cells. Each endpoint takes HB4xp67 cells one at a time until the
 # hold slack that this session reads at the endpoint has grown by its
 # deficit in the mode timing, plus a margin, at both corners, and the last
@@ -153,13 +133,50 @@ proc short_corners {target need start} {
     return $short
 }
 
+# Each endpoint's hold slack is read before any edit, so that the delay
+# of the port buffers counts towards its need. Read after them, the 16
+# chain heads of run 27 took 42 hold cells, against 34 so.
+proc hold_target {endpoint} {
+    if {[[ord::get_db_block] findBTerm $endpoint] ne "NULL"} { return [get_ports $endpoint] }
+    set pin [sta::find_pin $endpoint]
+    if {$pin eq "NULL" || $pin eq ""} { utl::error FLW 41 "no pin or port $endpoint" }
+    return $pin
+}
+set starts {}
+dict for {endpoint need} $needs {
+    set target [hold_target $endpoint]
+    dict for {corner amount} $need {
+        set slack [hold_slack $target $corner]
+        if {$slack ne ""} { dict set starts $endpoint $corner $slack }
+    }
+}
+
+global_route -start_incremental
+
+# Port buffers. An input's buffer takes every load of the port; an
+# output's drives the port alone.
+proc sta_pin {iterm} {
+    sta::find_pin [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+set count 0
+foreach bterm $bare_ports {
+    set name [$bterm getName]
+    if {[$bterm getIoType] eq "INPUT"} {
+        set loads [lmap iterm [[$bterm getNet] getITerms] { sta_pin $iterm }]
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $loads -buffer_name eco_port_$count
+    } else {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_ports $name] -buffer_name eco_port_$count
+    }
+    puts "ECO: buffer at port $name"
+    incr count
+}
+
 set count 0
 dict for {endpoint need} $needs {
-    set bterm [$block findBTerm $endpoint]
+    set target [hold_target $endpoint]
+    set bterm  [$block findBTerm $endpoint]
     if {$bterm eq "NULL"} {
-        set pin [sta::find_pin $endpoint]
-        if {$pin eq "NULL" || $pin eq ""} { utl::error FLW 41 "no pin or port $endpoint" }
-        set target $pin
+        set pin $target
     } else {
         # An output port: the cells go ahead of its buffer
         set pin ""
@@ -169,19 +186,14 @@ dict for {endpoint need} $needs {
             }
         }
         if {$pin eq ""} { utl::error FLW 42 "output $endpoint has no driver with an input A" }
-        set target [get_ports $endpoint]
     }
     set start {}
-    dict for {corner amount} $need {
-        set slack [hold_slack $target $corner]
-        if {$slack ne ""} { dict set start $corner $slack }
-    }
-
+    if {[dict exists $starts $endpoint]} { set start [dict get $starts $endpoint] }
     if {[dict size $start] < [dict size $need]} {
         utl::error FLW 44 "$endpoint misses hold in a mode but has no hold path in this session"
     }
     set cells 0
-    set short [dict keys $need]
+    set short [short_corners $target $need $start]
     while {[llength $short] && $cells < $hold_limit} {
         set last [insert_buffer -buffer_cell $hold_cell -load_pins $pin -buffer_name eco_hold_$count]
         incr count
