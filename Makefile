@@ -140,10 +140,16 @@ check-floorplan: $(BUILD)/place/$(DESIGN).odb
 	    fi; \
 	done
 
-# Run by continuous integration on every landing
+# Run by continuous integration on every landing. The function checks
+# run beside synthesis and placement, which need none of their results.
 ci:
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
-	$(MAKE) --no-print-directory place early check-floorplan
+	@mkdir -p $(BUILD)/signoff
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci \
+	    > $(BUILD)/signoff/ci.log 2>&1 & function=$$!; \
+	    $(MAKE) --no-print-directory place; layout=$$?; \
+	    wait $$function; checks=$$?; cat $(BUILD)/signoff/ci.log; \
+	    test $$layout -eq 0 && test $$checks -eq 0
+	$(MAKE) --no-print-directory early check-floorplan
 
 # ==============================================================
 # Clock tree, routing and sign-off
