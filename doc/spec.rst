@@ -940,15 +940,23 @@ The project scripts (``make checks``) cover a scan shift simulation
 through each chain of the final netlist, a four-state reset check in
 Icarus in which no control output is unknown after reset, utilization
 and aspect ratio, SLVT share, chain balance, the clock trees, BIST on the
-routed netlist, and the proof of the shift hold exception (every SE pin
+routed netlist, the proof of the shift hold exception (every SE pin
 of every scan flop is 1 under the shift constraints, and the scan flop's
-function ignores D when SE is 1), and in CI the floorplan and scan
-targets of the placed design. Each fails on its bad case in
+function ignores D when SE is 1), the timing of ``scan_en`` against its
+capture and shift windows with ``scan_en`` free, and the STIL's ``tck``
+against the shift constraints, and in CI the floorplan and scan
+targets of the placed design. ``make macro-timing`` times the SRAM
+paths with corner-scaled macro views (section 11.3), and ``make
+sdf-bist sdf-loc`` run BIST and launch-on-capture on the final netlist
+with SDF delays at SS and FF, in a simulator that applies no timing
+check. Each fails on its bad case in
 ``tests/cases`` (``make checks-cases``). On the final views of run 26
 (release 1.0) all pass; the clock-tree check reads the core tree's
 insertion at 479 to 522 ps (at most 560 ps), its skew at 43 ps (at most
 60 ps) and the SRAM clock lead at 51 ps (30 to 70 ps), the plan of
-section 10.
+section 10. On the final database of run 28, built with the
+constraints of release 1.0.1 from the closing repair on, all pass as
+well, the scan-enable check among them.
 
 12.4 Sign-off
 -------------

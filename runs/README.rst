@@ -259,13 +259,31 @@ exist at that stage. The commit is the one whose files made the run.
      - 0
      - 0 (deck), 0 router markers
      - SIGNOFF PASS: 28 passed; 10,762 um2 of cells, 77,034 cells
+   * - 27
+     - closing repair to the whole sign-off run, on run 26's routed database, with the 1.0.1 constraints
+     - bf2a66a
+     - +21.9
+     - 0
+     - +1.9
+     - 0
+     - 0 (deck), 0 router markers
+     - SIGNOFF PASS: 28 passed; 77,031 cells; repair routed in one session
+   * - 28
+     - as run 27, with the repair's starting slacks read before the port buffers
+     - 5b3d82d
+     - +21.9
+     - 0
+     - +1.9
+     - 0
+     - 0 (deck), 0 router markers
+     - SIGNOFF PASS: 28 passed; 10,761 um2 of cells, 77,023 cells
 
 Runs 05 to 07 time the flow SDC alone, with placement or global-route
 parasitics, at SS and FF, so "0 or better" is the flow's own view and
 not a sign-off figure; so are the rows marked "flow view". Runs 10, 12,
 14 and 15 are whole runs of the sign-off command, whose slack is the
 worst over the four modes at SS, TT and FF (setup in func at SS, hold
-in shift at SS), with TNS the worst mode's total. Seven records in this
+in shift at SS), with TNS the worst mode's total. Eight records in this
 folder give cause, diagnosis and outcome: "Run 01 and 02, sizing"
 (cells per unit and the bank count), "Run 03 and 04, placement"
 (floorplan, early IR, placement and a trial global route), "Bench and
@@ -275,6 +293,8 @@ reset-release checks found), "Run 05 to 07, clock tree and routing",
 to 22: closure" (IR model and grid, clock tree, correlated timing) and
 "Runs 23 to 26: core tree, release" (the redesigned core tree and the
 builds from an empty folder, the closing repair's routing and release
-1.0). signoff.csv holds the figures of run 26, written by ``signoff run
+1.0) and "Runs 27 and 28: hand-off corrections" (the corrections of
+release 1.0.1, tried from the closing repair on run 26's routed
+database). signoff.csv holds the figures of run 26, written by ``signoff run
 --record`` on run 26's build, and bist_results.txt the per-macro BIST faults on the final netlist of
 run 26.

@@ -18,15 +18,26 @@ GDS views are empty. The four data macros lie along the north edge, the
 four check macros below them, the four staging macros in the south
 band, and the APB, TAP and scan pins on the west edge.
 
-**Status: signed off, release 1.0.** One `make signoff` from an empty
-build folder in a clean checkout of commit 727a57a (run 26) ends
-SIGNOFF PASS with signoff/pending empty, and every own check passes on
-its final views; `signoff run --release` on the same views ends
-SIGNOFF PASS as well (29 checks passed, the lock comparison among
-them). `make views` built and read back every hand-off view of that
-database. The figures below come from run 26 at commit 727a57a; the
-documents were last edited in later commits that change no built file. Commit 727a57a is tagged v1.0, and doc/release-1.0.rst is
-its release note. The RTL is frozen (block specification, section 12.5).
+**Status: signed off, release 1.0; release 1.0.1 prepared, not yet
+released.** One `make signoff` from an empty build folder in a clean
+checkout of commit 727a57a (run 26) ends SIGNOFF PASS with
+signoff/pending empty, and every own check passes on its final views;
+`signoff run --release` on the same views ends SIGNOFF PASS as well (29
+checks passed, the lock comparison among them). Commit 727a57a is
+tagged v1.0, and doc/release-1.0.rst is its release note. The RTL is
+frozen (block specification, section 12.5).
+
+The hand-off corrections of release 1.0.1 (one `tck` waveform for the
+tester and the timing, derated SRAM checks, `scan_en` timed against its
+windows, chain heads sized from timing, the closing repair's routing
+stop removed at its cause, Liberty tables, SDF-annotated BIST and
+capture runs, corner-scaled SRAM timing, document corrections) are
+committed and change no RTL. They were tried on copies of run 26's
+build, restarted at the closing repair on its routed database: run 27
+and run 28 (runs/08-handoff.rst) end SIGNOFF PASS. The release run of
+1.0.1, one `make signoff` and `make views` from a clean checkout, has
+not been made; until it is, the figures below are those of run 26 at
+727a57a, and the rows that the corrections change also give run 28.
 
 ## Targets and results
 
@@ -54,6 +65,19 @@ SRAM power, so they are estimates.
 | DRC, LVS, routing | clean | DRC: 0 judged markers in the 69 of 345 windows that the deck ran on (markers in 16 rules that stock blocks also break are not judged; the SRAMs are black boxes); LVS clean; 0 router markers, no open or short | run 26, 727a57a |
 | Line updates | at least 2,000 per kcycle | 2001 | run 26, 727a57a |
 | Cells | about 50,000 (sign-off ceiling 100,000) | 74,842 after synthesis, 77,034 final | run 26, 727a57a |
+
+Run 28 (commit 5b3d82d, the closing repair onwards on run 26's routed
+database, with the 1.0.1 constraints) ends SIGNOFF PASS with 28 checks
+and gives the same figures within 0.1 ps of slack and 11 cells: setup
++21.9 ps (func at SS), hold +1.9 ps (shift at FF) and +3.4 ps outside
+shift (func at FF, now on a check macro's data pin, whose hold time
+carries the 10% derate), 77,023 cells, IR 1.86% and 1.94%, clock-pin
+slew 53.2 ps, and the clock trees as above. It times shift and the TAP
+at the tester's `tck` (rise at 14 ns, fall at 20 ns): every branch
+change of every chain at least +21.1 ps of hold at SS and +5.5 ps at FF,
+`tap_tdo` +6.2 ns of setup at FF. `scan_en` meets its windows with at
+least +70.2 ps (the clock multiplexer's select after the `tck` fall, at
+FF).
 
 The function group of the sign-off command passes: eleven bench runs,
 98.3% of lines and 95.3% of branches covered, 30 of 30 mutants (20 of 20
@@ -87,40 +111,77 @@ Closed, at the commits named in runs/README.rst:
   core shape, clock trees, BIST, the proof of the shift hold exception,
   the per-macro BIST faults, the STIL-driven shift and launch-on-capture;
 - static IR drop at most 3% on both rails, with an early analysis at the
-  floorplan on the same power model (`make early-ir`);
+  floorplan on the same power model (`make early-ir`); the specification
+  states the bar at the analysis' 0.70 V (21.0 mV) and gives the drop
+  against 3% of the SS supply (18.9 mV) as well;
 - the hand-off views of run 26's final database, each read back (`make
-  views`), and each check failing on its bad case (`make views-cases`,
-  last run on run 20's views): GDS, LEF abstract, Liberty models at SS,
-  TT and FF (every port within 5 ps of the flat block at the top, 606 setup and 588 hold ports at each corner, largest difference 0.0 ps), netlists with and without physical cells,
-  SPEF and SDC;
+  views`): GDS, LEF abstract, Liberty models at SS, TT and FF, netlists
+  with and without physical cells, SPEF and SDC;
 - release 1.0: doc/release-1.0.rst, tag v1.0 on 727a57a; runs/signoff.csv
   holds run 26's figures, written by `signoff run --record` on run 26's
   build (SIGNOFF PASS, 28 checks).
 
+Corrections for release 1.0.1, each tried in runs 27 and 28
+(runs/08-handoff.rst):
+
+- `tck` is defined once (constraints/tck.sdc) as the tester applies it,
+  falling at the start of each 20 ns period and rising 14 ns into it;
+  every mode, the layout sessions and the STIL writer read it, and a
+  check compares the STIL's waveform tables with the shift constraints
+  (4da9d9d, 716299e);
+- the SRAM setup and hold times carry the same 10% as their delays
+  (4da9d9d);
+- `scan_en` is timed free at SS and FF against the first capture pulse,
+  the `tck` low window at the clock multiplexer and the first shift edge
+  (`make scan-enable`, 716299e); the first capture pulse is the fifth
+  `clk` edge after the synchronizer's sampling edge;
+- the core ports in a capture: inputs held, outputs not strobed, in the
+  STIL, the capture constraints and the integration notes;
+- chain-head hold cells sized from their own slack, with every
+  endpoint's starting slack read before the port buffers (bf2a66a,
+  5b3d82d); the repair's routing stop (DRT-1231) traced to a kept wire
+  ending on a router worker's edge, and those wires removed before
+  routing, so one session routes clean (bf2a66a);
+- Liberty models with tables over transition and load, checked at three
+  points per port (0ea45da);
+- BIST on all 12 macros and launch-on-capture with SDF delays at SS and
+  FF (`make sdf-bist sdf-loc`, 1f871ea);
+- the SRAM paths timed with corner-scaled macro views, and the memory
+  timing that the block is closed against given as a requirement in the
+  integration notes, section 10 (`make macro-timing`, dfa7d04);
+- the clock-tree check takes each sink's edge time from its clock's
+  waveform (a3562dc);
+- `make ci` runs its function checks beside the flow (295cfc2).
+
 Open, and weaknesses:
 
-- the closing repair's first routing session stops on the SE pin of
-  `g_bank[1].u_bank.cme_data[147]` (DRT-1231) in every run of the new
-  tree, and the second session, with that cell's nets unrouted, routes
-  clean; why the router finds no access point there was not found, and
-  the stop costs about ten minutes a run;
-- sixteen chain heads get hold cells from fixed per-cell delays, since
-  the closing repair's own constraints give no hold path from the scan
-  ports; the shift hop report reads them at +75.2 ps (SS) and +40.3 ps (FF);
-- the STIL description shifts with a 30% high `tck` to keep the port
-  budgets, while the shift constraints time a 50% `tck`; its half-cycle
-  paths (the lockup latch and TDO) are not timed at 30%. No tool outside
-  the project has read the STIL file, and it holds a chain test only;
-- the launch-on-capture run and the BIST runs are zero-delay, two-state
-  simulations; no SDF is written;
-- the Liberty models are written by the project's own script, since
-  OpenSTA's write_timing_model drops the derates and the early arcs; the
-  arcs are scalar, and only OpenSTA has read them. The LEF abstract has
-  not been read by a chip-level router. The three SPEF files hold the
-  same values, as the kit has one set of extraction rules;
+- the release run of 1.0.1 (a clean-checkout `make signoff` and `make
+  views`, `signoff run --release` and `--record`, the release note and
+  the tag v1.0.1) has not been made;
+- at the corner-scaled SRAM timing every write path into a macro misses
+  hold at FF, by up to 56 ps (write-back into the bank check macros),
+  and the BIST read compare keeps +26.7 ps of setup at SS; these are
+  estimates on the typical SRAM views, the hold ratio rests on flop hold
+  times of a few ps, and closing at that timing is left to release 1.1;
+- the annotated BIST and capture runs use Icarus, which applies none of
+  the kit's timing checks, with SDF that holds no SDC derate; Icarus's
+  unload of the capture differs from Verilator's zero-delay record in
+  388 bits of bank ECC and BIST flops at zero delay too (`make
+  sdf-loc-models` fails, a listed miss); the SRAM write enables are not
+  held off in shift, which may be the cause and was not proved;
+- the scan-enable check compares bare arrivals at the clock multiplexer
+  (no uncertainty, no glitch model), does not check the hold side at
+  the SE pins, and runs its bad cases at SS only;
+- the Liberty models take one clock transition, are within 2 to 4 ps of
+  the block away from the BUFx4 driver, are compared at interior points
+  and not at the tables' edges, and have been read by OpenSTA and Yosys
+  only. The LEF abstract has not been read by a chip-level router. The
+  three SPEF files hold the same values, as the kit has one set of
+  extraction rules;
+- the STIL description holds a chain test only, and no tool outside the
+  project has read it;
 - the results file of `make bist-faults` is named with the newest commit
   that touched the flow, not with the commit that built the database;
-  for run 26 the two are the same (727a57a);
 - the cell count is about 54% over the estimate: 74,842 after synthesis
   and 77,034 final against about 50,000;
 - a lost `cmp_valid` strobe is not detected by the block (review row M1);
@@ -129,20 +190,21 @@ Open, and weaknesses:
   1.86% and 1.94%);
 - the DRC deck of the sign-off command ran on 69 of the die's 345
   windows, not on the whole die;
-- CI took about 31 minutes in a fresh clone of 98db0ab beside a full
-  build, against the 20-minute aim; no stage was cut;
-- scripts/shift_hops.tcl repeats the clock-root walk of
-  scripts/chain_balance.tcl and the session set-up of flow/mode_sta.tcl;
-  the gate-level benches still repeat their input declarations, whose
-  start values differ, and scripts/bist_faults.tcl repeats the macro
-  table and result lines of scripts/bist_results.tcl (`duplicates`).
+- repeated code (`duplicates`): the library reads of the corner sessions
+  in flow/timing_model.tcl, scripts/sdf_write.tcl, scripts/macro_timing.tcl
+  and scripts/scan_enable.tcl, the result procedures of the project's
+  Tcl checks, the run-time TT views rule in flow/timing_model.mk and
+  scripts/macro_timing.mk, the clock-root walk of scripts/shift_hops.tcl
+  and scripts/chain_balance.tcl, and the input declarations of the
+  gate-level benches.
 
 Every bad case in tests/cases fails its check for the item it names.
-`make checks-cases` was last run in full on the final views of run 13;
-the cases added since were each run on run 20's views, and the two
-cases of the clock-tree check on run 24's routed database, where the
-clean tree passes, and each fails for the fault it plants (core and APB
-skew). None was run again on run 26's views.
+`make views-cases` and `make checks-cases` ran in full on run 27's
+build (the staged run with the 1.0.1 constraints and scripts), and each
+of their 32 bad cases failed for its item. The two floorplan cases run
+in every CI run (last in the fresh clone of 295cfc2), and the three SDF
+cases (`make sdf-cases`) were run on run 26's database. None has been
+run on a release build of 1.0.1 yet.
 
 ## Building and testing
 
@@ -151,18 +213,20 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs `signoff run signoff/didgeridoo_ru.toml --only
-lock,design,bench,coverage,mutants`, the flow through placement,
-`signoff run --early` on the placed database and the floorplan and scan
-check, which must also refuse the bad cases in tests/cases. It took 31
-minutes in a fresh clone of commit 98db0ab on this machine, beside a
-full build.
+lock,design,bench,coverage,mutants` beside the flow through placement,
+then `signoff run --early` on the placed database and the floorplan and
+scan check, which must also refuse the bad cases in tests/cases. In a
+fresh clone of commit 295cfc2 with an empty build folder it took 926 s
+(15 min 26 s) on this machine, beside a closing-repair routing run; the
+same target with the function checks ahead of the flow took 1,239 s.
 
 `make signoff` builds everything from a clean checkout to GDS (4 hours
 3 minutes in run 26, at 8 threads and 12 for detailed routing, which
-with the closing repair's two routing sessions takes about two hours of
-it), runs the early IR analysis
+with the closing repair's two routing sessions took about two hours of
+it; the repair routes in one session since run 27), runs the early IR analysis
 (`make early-ir`), the whole `signoff run` into build/signoff/full, the
-own checks (`make checks`) and the shift hop report (`make shift-hops`).
+own checks (`make checks`), the shift hop report (`make shift-hops`) and
+the corner-scaled SRAM timing (`make macro-timing`).
 `make views` then writes and reads back the hand-off views into
 build/views: GDS, LEF abstract, Liberty timing models, netlists, SPEF
 and SDC (doc/integration.rst, section 9). `make checks-cases` and `make
@@ -174,12 +238,15 @@ its check for the item it names.
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | the stages of the flow, each rebuilt when the content of its inputs changes |
 | `make early`, `make check-floorplan` | `signoff run --early` and the floorplan check on the placed database |
 | `make early-ir` | static IR at the floorplan with sign-off's power model |
-| `make checks` | scan flush, chain balance, four-state reset, SLVT share, core shape, clock trees, BIST, shift exception, per-macro BIST faults, STIL-driven shift and launch-on-capture on the final netlist |
-| `make test-access` | chain-order file and STIL description, and the scan shift driven from that STIL |
+| `make checks` | scan flush, chain balance, four-state reset, SLVT share, core shape, clock trees, BIST, shift exception, per-macro BIST faults, STIL-driven shift, launch-on-capture and scan enable on the final netlist |
+| `make test-access` | chain-order file and STIL description, its `tck` against the shift constraints, and the scan shift driven from that STIL |
 | `make loc` | launch-on-capture on the final netlist against the scan-inserted netlist |
 | `make bist-faults` | BIST with a stuck bit planted in each macro in turn, and the results file |
 | `make timing-model` | Liberty models at SS, TT and FF, timed at the top against the flat block |
-| `make shift-hops` | worst shift hold at every branch change of every chain |
+| `make shift-hops` | shift hold and setup at every branch change of every chain, and at `tap_tdo` |
+| `make scan-enable` | `scan_en` free at SS and FF against its capture and shift windows |
+| `make macro-timing` | SRAM paths with the macro views scaled to the corners by the kit's cell ratios |
+| `make sdf-bist`, `make sdf-loc` | BIST on all 12 macros and launch-on-capture with SDF delays at SS and FF (hours) |
 | `make model` | the Murphi message and pipeline models |
 | `make picture` | the README picture |
 
