@@ -206,7 +206,8 @@ macro paths at SS, TT and FF (12,498 cells, 73,492 arcs) and times
 every macro path with the macro delays and checks scaled by the ratios
 (SS: delay 1.478, setup 1.762, hold 1.316; FF: 0.692, 0.874, 2.085).
 On run 26's database, with the constraints above, the worst slack of
-each group is:
+each group is as below; on run 28's final database each figure is
+within 0.2 ps of it (FF hold -56.4 ps, SS setup +26.8 ps):
 
 ==========================  ==============  ==============  ==============  ==============
 Group                       SS setup        SS hold         FF setup        FF hold

@@ -160,7 +160,7 @@ Open, and weaknesses:
   the tag v1.0.1) has not been made;
 - at the corner-scaled SRAM timing every write path into a macro misses
   hold at FF, by up to 56 ps (write-back into the bank check macros),
-  and the BIST read compare keeps +26.7 ps of setup at SS; these are
+  and the BIST read compare keeps +26.8 ps of setup at SS (run 28); these are
   estimates on the typical SRAM views, the hold ratio rests on flop hold
   times of a few ps, and closing at that timing is left to release 1.1;
 - the annotated BIST and capture runs use Icarus, which applies none of
