@@ -104,6 +104,10 @@ at least +21.1 ps at SS and +5.5 ps at FF; ``tap_tdo`` hold +5,674 /
 +5,790 ps and setup +6,313 / +6,192 ps at SS / FF) and the scan enable
 (fall to first pulse +5,099 / +5,358 ps, multiplexer select +93.7 /
 +81.7 ps after the ``tck`` fall and +109.3 / +70.2 ps on the rise).
+``make views`` then wrote and read back every view (the Liberty tables
+within 4.3 ps of the flat block at every port, corner and point), and
+``make views-cases checks-cases`` saw each of its 32 bad cases fail for
+its item, as on run 27's build.
 
 DRT-1231 in the closing repair
 ==============================

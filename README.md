@@ -116,7 +116,9 @@ Closed, at the commits named in runs/README.rst:
   against 3% of the SS supply (18.9 mV) as well;
 - the hand-off views of run 26's final database, each read back (`make
   views`): GDS, LEF abstract, Liberty models at SS, TT and FF, netlists
-  with and without physical cells, SPEF and SDC;
+  with and without physical cells, SPEF and SDC; on run 28's database
+  the 1.0.1 views read back as well, with the Liberty tables within
+  4.3 ps of the flat block at every port, corner and check point;
 - release 1.0: doc/release-1.0.rst, tag v1.0 on 727a57a; runs/signoff.csv
   holds run 26's figures, written by `signoff run --record` on run 26's
   build (SIGNOFF PASS, 28 checks).
@@ -199,12 +201,13 @@ Open, and weaknesses:
   gate-level benches.
 
 Every bad case in tests/cases fails its check for the item it names.
-`make views-cases` and `make checks-cases` ran in full on run 27's
-build (the staged run with the 1.0.1 constraints and scripts), and each
-of their 32 bad cases failed for its item. The two floorplan cases run
-in every CI run (last in the fresh clone of 295cfc2), and the three SDF
-cases (`make sdf-cases`) were run on run 26's database. None has been
-run on a release build of 1.0.1 yet.
+`make views-cases` and `make checks-cases` ran in full on the builds of
+runs 27 and 28 (the staged runs with the 1.0.1 constraints and
+scripts), and each of their 32 bad cases failed for its item both
+times. The two floorplan cases run in every CI run (last in the fresh
+clone of 295cfc2), and the three SDF cases (`make sdf-cases`) failed
+for their items on run 28's database. None has been run on a release
+build of 1.0.1 yet.
 
 ## Building and testing
 
