@@ -107,7 +107,12 @@ at least +21.1 ps at SS and +5.5 ps at FF; ``tap_tdo`` hold +5,674 /
 ``make views`` then wrote and read back every view (the Liberty tables
 within 4.3 ps of the flat block at every port, corner and point), and
 ``make views-cases checks-cases`` saw each of its 32 bad cases fail for
-its item, as on run 27's build.
+its item, as on run 27's build. ``make sdf-bist sdf-loc sdf-cases``
+on run 28's database passed BIST on all 12 macros, clean and with each
+planted fault flagged on its macro alone, at SS (2,311 s) and FF
+(2,285 s), and launch-on-capture at both corners, and its three bad
+cases failed for their items; bist_sdf_results.txt in this folder is
+the results file of that run.
 
 DRT-1231 in the closing repair
 ==============================

@@ -296,5 +296,6 @@ builds from an empty folder, the closing repair's routing and release
 1.0) and "Runs 27 and 28: hand-off corrections" (the corrections of
 release 1.0.1, tried from the closing repair on run 26's routed
 database). signoff.csv holds the figures of run 26, written by ``signoff run
---record`` on run 26's build, and bist_results.txt the per-macro BIST faults on the final netlist of
-run 26.
+--record`` on run 26's build, bist_results.txt the per-macro BIST faults on the final netlist of
+run 26, and bist_sdf_results.txt the same with SDF delays at SS and FF
+on the final database of run 28.

@@ -58,10 +58,10 @@ SRAM power, so they are estimates.
 | SLVT share | at most 28% of cells | 0.1% (55 of 77,034 cells) | run 26, 727a57a |
 | Chain lengths | within one flop | 16 chains of 634 and 635 flops; flush and pattern through every chain of the final netlist, also driven from the STIL description | run 26, 727a57a |
 | Shift at 50 MHz | closed | setup +505.2 ps at SS; hold +21.1 ps at SS and +1.9 ps at FF; every branch change of every chain at least +21.1 ps at SS and +5.5 ps at FF (`make shift-hops`) | run 26, 727a57a |
-| Launch-on-capture | two core-clock pulses from the pulse controller | two pulses one period apart at every enabled register clock net, count 2 in SCAN_CTRL, and the unloaded state equal to the scan-inserted netlist's capture bit by bit (`make loc`, zero delay) | run 26, 727a57a |
+| Launch-on-capture | two core-clock pulses from the pulse controller | two pulses one period apart at every enabled register clock net, count 2 in SCAN_CTRL, and the unloaded state equal to the scan-inserted netlist's capture bit by bit (`make loc`, zero delay); with SDF delays at SS and FF the unload equals a zero-delay run in the same simulator (run 28, 5b3d82d) | run 26, 727a57a |
 | Clock trees at SS (block specification, section 10) | core insertion at most 560 ps, skew at most 60 ps, SRAM clocks 30 to 70 ps early | core 479 to 522 ps, skew 43 ps, SRAM clocks 51 ps early; APB 147 to 152 ps, TAP 144 to 175 ps | run 26, 727a57a |
 | Clock-pin slew | at most 60 ps at TT | 53.2 ps worst | run 26, 727a57a |
-| BIST on every macro | passes on the final routed netlist | 12 of 12 pass, and a stuck-at 1 and a stuck-at 0 planted in each macro are each flagged on that macro alone (runs/bist_results.txt) | run 26, 727a57a |
+| BIST on every macro | passes on the final routed netlist | 12 of 12 pass, and a stuck-at 1 and a stuck-at 0 planted in each macro are each flagged on that macro alone (runs/bist_results.txt); the same with SDF delays at SS and FF (runs/bist_sdf_results.txt, run 28, 5b3d82d) | run 26, 727a57a |
 | DRC, LVS, routing | clean | DRC: 0 judged markers in the 69 of 345 windows that the deck ran on (markers in 16 rules that stock blocks also break are not judged; the SRAMs are black boxes); LVS clean; 0 router markers, no open or short | run 26, 727a57a |
 | Line updates | at least 2,000 per kcycle | 2001 | run 26, 727a57a |
 | Cells | about 50,000 (sign-off ceiling 100,000) | 74,842 after synthesis, 77,034 final | run 26, 727a57a |
