@@ -7,6 +7,14 @@ source flow/corners.tcl
 read_db build/place/$design.odb
 read_sdc constraints/flow.sdc
 set_parasitics
+
+# The tree builder balances latency on clock arrivals that include the
+# clock's edge times. With tck rising 14 ns into its period, it took that
+# for insertion and added 1,292 delay buffers to the TAP tree, so the trees
+# are built with tck's rise moved to zero at the same high time. The
+# constraints are read again before the repair below.
+source constraints/tck.sdc
+create_clock -name tck -period $tck_period -waveform [list 0 [expr {$tck_fall - $tck_rise}]] [get_ports tck]
 set_dont_use $dont_use_cells
 file mkdir build/cts
 
