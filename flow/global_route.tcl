@@ -115,9 +115,13 @@ unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 10 -max_utilization 80
 set_dont_use $hold_cells
 
-# Repair puts some wire buffers along routes over the macros, where the
-# legalizer finds no site. They are first moved below the macro's halo.
+# Repair puts some wire buffers along routes over the macros or into
+# their halos, where the legalizer finds no site. Each such cell goes to
+# the nearest side of the macro's halo that lies in the core. Moving every
+# one below its macro failed in a release run, whose staging macros stand
+# on the core's south edge.
 set halo [expr {round(2.5 * $dbu)}]
+set core [$block getCoreArea]
 set macro_boxes {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend macro_boxes [$inst getBBox] }
@@ -125,15 +129,35 @@ foreach inst [$block getInsts] {
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
     lassign [$inst getLocation] x y
+    set width  [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
     foreach box $macro_boxes {
-        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-            $inst setLocation $x [expr {[$box yMin] - $halo - [[$inst getMaster] getHeight]}]
-            puts "Moved [$inst getName] off [format %.1f [expr {$x / double($dbu)}]] [format %.1f [expr {$y / double($dbu)}]]"
-            break
+        if {$x + $width <= [$box xMin] - $halo || $x >= [$box xMax] + $halo ||
+            $y + $height <= [$box yMin] - $halo || $y >= [$box yMax] + $halo} continue
+        set best ""
+        foreach place [list [list [expr {[$box xMin] - $halo - $width}] $y] [list [expr {[$box xMax] + $halo}] $y] \
+                            [list $x [expr {[$box yMin] - $halo - $height}]] [list $x [expr {[$box yMax] + $halo}]]] {
+            lassign $place px py
+            if {$px < [$core xMin] || $px + $width > [$core xMax] || $py < [$core yMin] || $py + $height > [$core yMax]} continue
+            set distance [expr {abs($px - $x) + abs($py - $y)}]
+            if {$best eq "" || $distance < [lindex $best 2]} { set best [list $px $py $distance] }
         }
+        if {$best ne ""} {
+            $inst setLocation [lindex $best 0] [lindex $best 1]
+            puts [format "Moved %s off a macro at %.1f %.1f by %.1f um" [$inst getName] \
+                [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {[lindex $best 2] / double($dbu)}]]
+        }
+        break
     }
 }
-detailed_placement
+
+# The legalizer names a cell that it still cannot place in its own
+# lines above. Legalization is then tried once more with ten times the
+# search window, and the log says so.
+if {[catch {detailed_placement} message]} {
+    puts "Legalization failed ($message), tried again with a wider window"
+    detailed_placement -max_displacement {5000 1000}
+}
 global_route -end_incremental -congestion_report_file build/route/congestion_repair.rpt
 check_placement -verbose
 
