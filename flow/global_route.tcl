@@ -115,11 +115,12 @@ unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 10 -max_utilization 80
 set_dont_use $hold_cells
 
-# Repair puts some wire buffers along routes over the macros or into
-# their halos, where the legalizer finds no site. Each such cell goes to
-# the nearest side of the macro's halo that lies in the core. Moving every
-# one below its macro failed in a release run, whose staging macros stand
-# on the core's south edge.
+# Repair puts some wire buffers along routes over the macros, where the
+# legalizer finds no site, and some over the north macros outside the
+# core. Each is first brought into the core, and then, if it stands on a
+# macro, moved to the nearest side of the macro's halo that lies in the
+# core. Moving them only from on a macro to below it left a buffer at
+# y = 142.6 um above a north data macro unplaced in run 30.
 set halo [expr {round(2.5 * $dbu)}]
 set core [$block getCoreArea]
 set macro_boxes {}
@@ -131,29 +132,30 @@ foreach inst [$block getInsts] {
     lassign [$inst getLocation] x y
     set width  [[$inst getMaster] getWidth]
     set height [[$inst getMaster] getHeight]
+    set cx [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}]
+    set cy [expr {min(max($y, [$core yMin]), [$core yMax] - $height)}]
     foreach box $macro_boxes {
-        if {$x + $width <= [$box xMin] - $halo || $x >= [$box xMax] + $halo ||
-            $y + $height <= [$box yMin] - $halo || $y >= [$box yMax] + $halo} continue
+        if {$cx < [$box xMin] || $cx >= [$box xMax] || $cy < [$box yMin] || $cy >= [$box yMax]} continue
         set best ""
-        foreach place [list [list [expr {[$box xMin] - $halo - $width}] $y] [list [expr {[$box xMax] + $halo}] $y] \
-                            [list $x [expr {[$box yMin] - $halo - $height}]] [list $x [expr {[$box yMax] + $halo}]]] {
+        foreach place [list [list [expr {[$box xMin] - $halo - $width}] $cy] [list [expr {[$box xMax] + $halo}] $cy] \
+                            [list $cx [expr {[$box yMin] - $halo - $height}]] [list $cx [expr {[$box yMax] + $halo}]]] {
             lassign $place px py
             if {$px < [$core xMin] || $px + $width > [$core xMax] || $py < [$core yMin] || $py + $height > [$core yMax]} continue
-            set distance [expr {abs($px - $x) + abs($py - $y)}]
+            set distance [expr {abs($px - $cx) + abs($py - $cy)}]
             if {$best eq "" || $distance < [lindex $best 2]} { set best [list $px $py $distance] }
         }
-        if {$best ne ""} {
-            $inst setLocation [lindex $best 0] [lindex $best 1]
-            puts [format "Moved %s off a macro at %.1f %.1f by %.1f um" [$inst getName] \
-                [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {[lindex $best 2] / double($dbu)}]]
-        }
+        if {$best ne ""} { lassign $best cx cy }
         break
     }
+    if {$cx == $x && $cy == $y} continue
+    $inst setLocation $cx $cy
+    puts [format "Moved %s from %.1f %.1f to %.1f %.1f um" [$inst getName] [expr {$x / double($dbu)}] \
+        [expr {$y / double($dbu)}] [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}]]
 }
 
 # The legalizer names a cell that it still cannot place in its own
-# lines above. Legalization is then tried once more with ten times the
-# search window, and the log says so.
+# lines above. Legalization is then tried once more with a search window
+# over the whole core, and the log says so.
 if {[catch {detailed_placement} message]} {
     puts "Legalization failed ($message), tried again with a wider window"
     detailed_placement -max_displacement {5000 1000}
