@@ -1,10 +1,10 @@
 .. ==============================================================
-.. 08-handoff.rst  Runs 27 and 28, hand-off corrections
+.. 08-handoff.rst  Runs 27 to 31, hand-off corrections and 1.0.1
 .. ==============================================================
 
-====================================
-Runs 27 and 28: hand-off corrections
-====================================
+==========================================================
+Runs 27 to 31: hand-off corrections and release 1.0.1
+==========================================================
 
 Release 1.0 left the hand-off with faults that a chip integrator or a
 test engineer would meet: the STIL description and the constraints gave
@@ -113,6 +113,44 @@ planted fault flagged on its macro alone, at SS (2,311 s) and FF
 (2,285 s), and launch-on-capture at both corners, and its three bad
 cases failed for their items; bist_sdf_results.txt in this folder is
 the results file of that run.
+
+Runs 29 and 30: two stops of the first whole run
+================================================
+
+Runs 27 and 28 began at the closing repair, so the stages before it
+never ran with the 1.0.1 constraints. The first whole run from a clean
+checkout of ced27a1 (run 29) was stopped in global routing, which had
+spent 20 minutes in its extra iterations (run 26 needed 3) and found
+2,110 clock nets against 731. The tree stage had put 1,292 delay
+buffers on ``tck``, against 24 in run 26::
+
+    [INFO CTS-0033] Balancing latency for clock tck
+    [INFO CTS-0036]  inserted 1292 delay buffers
+
+The tree builder balances latency on clock arrivals that include the
+clock's edge times, and ``tck`` now rises 14 ns into its period. The
+tree stage builds the trees with the rise of ``tck`` moved to zero at
+the same high time, and reads the constraints again before its repair
+(e77b920). A trial of the tree stage on run 29's placement then gave 25
+delay buffers on ``tck``.
+
+Run 30, a clean checkout of e77b920, stopped at the legalization after
+the global-route repair::
+
+    [INFO DPL-0034] Detailed placement failed on the following 1 instances:
+    [INFO DPL-0035]  wire21706
+    [ERROR DPL-0036] Detailed placement failed.
+
+The repair had put the wire buffer at y = 142.6 um, above a north data
+macro and outside the core, and the stage moved only cells whose origin
+lay on a macro, and then always below it. Each placed cell is now first
+brought into the core and, if it then stands on a macro, moved to the
+nearest side of the macro's halo inside the core; a failed legalization
+is logged and tried once more with a wider window (7c88dce). The first
+form of that change also moved the legal cells in the halos (1,263 of
+them, in a trial on run 30's tree database) and was replaced before any
+run used it. On run 30's tree database the stage then moved two buffers
+and legalized every cell.
 
 DRT-1231 in the closing repair
 ==============================

@@ -277,6 +277,24 @@ exist at that stage. The commit is the one whose files made the run.
      - 0
      - 0 (deck), 0 router markers
      - SIGNOFF PASS: 28 passed; 10,761 um2 of cells, 77,023 cells
+   * - 29
+     - make signoff from a clean checkout, stopped in global routing
+     - ced27a1
+     - --
+     - --
+     - --
+     - not converging
+     - --
+     - 1,292 delay buffers on tck from the tree builder's latency balancing
+   * - 30
+     - make signoff from a clean checkout, stopped at the global-route repair's legalization
+     - e77b920
+     - --
+     - --
+     - --
+     - --
+     - --
+     - DPL-0036 on a wire buffer outside the core
 
 Runs 05 to 07 time the flow SDC alone, with placement or global-route
 parasitics, at SS and FF, so "0 or better" is the flow's own view and
@@ -293,9 +311,10 @@ reset-release checks found), "Run 05 to 07, clock tree and routing",
 to 22: closure" (IR model and grid, clock tree, correlated timing) and
 "Runs 23 to 26: core tree, release" (the redesigned core tree and the
 builds from an empty folder, the closing repair's routing and release
-1.0) and "Runs 27 and 28: hand-off corrections" (the corrections of
-release 1.0.1, tried from the closing repair on run 26's routed
-database). signoff.csv holds the figures of run 26, written by ``signoff run
+1.0) and "Runs 27 to 31: hand-off corrections and release 1.0.1" (the
+corrections of release 1.0.1, tried from the closing repair on run 26's
+routed database, the two stops of the first whole run with them, and
+the release run). signoff.csv holds the figures of run 26, written by ``signoff run
 --record`` on run 26's build, bist_results.txt the per-macro BIST faults on the final netlist of
 run 26, and bist_sdf_results.txt the same with SDF delays at SS and FF
 on the final database of run 28.
