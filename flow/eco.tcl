@@ -219,6 +219,43 @@ dict for {endpoint need} $needs {
 }
 
 repair_design -slew_margin 5 -cap_margin 5
+
+# repair_design sizes on its own wire estimate, so on a routed database it
+# saw 2 of the 22 slew misses of the extracted nets, and 10 loads of a
+# BUFx10 driving 64 pins stayed 7.7 ps over at FF (run 31). A larger
+# driver did not help, since the wire sets the slew there. The loads that
+# the extracted timing still reads over their limit go behind a buffer of
+# their own, placed at their centre.
+set slew_buffer BUFx4_ASAP7_75t_R
+set slew_count 0
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set report [sta::redirect_string_end]
+set slew_loads {}
+foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} { set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]] }
+    if {![llength $pin]} { utl::error FLW 45 "slew report names $name, which the timer cannot find" }
+    if {[get_property $pin direction] ne "input"} continue
+    dict lappend slew_loads [get_full_name [get_nets -of_objects $pin]] $pin
+}
+dict for {net pins} $slew_loads {
+    set x 0
+    set y 0
+    foreach pin $pins {
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] px py
+        set x [expr {$x + $px}]
+        set y [expr {$y + $py}]
+    }
+    set buffer [insert_buffer -buffer_cell $slew_buffer -load_pins $pins -buffer_name eco_slew_$slew_count]
+    set inst [sta::sta_to_db_inst $buffer]
+    $inst setLocation [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
+    $inst setPlacementStatus PLACED
+    puts "ECO: [llength $pins] loads of $net over the slew limit moved behind [get_full_name $buffer]"
+    incr slew_count
+}
+
 # A margin of 2 ps left u_reload.rld_last 1 ps short at SS once routed
 # (run 24); routing moved it by 3 ps.
 repair_timing -setup -setup_margin 6 -max_utilization 80
