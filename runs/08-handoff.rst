@@ -152,6 +152,89 @@ them, in a trial on run 30's tree database) and was replaced before any
 run used it. On run 30's tree database the stage then moved two buffers
 and legalized every cell.
 
+Run 31: the release run of 1.0.1
+================================
+
+Run 31 is one ``make signoff`` from an empty build folder in a clean
+checkout of 7c88dce, at 8 threads. Detailed routing ended with 0
+violations, and the closing repair put in 285 new or resized cells and
+routed 409 nets again. Its first routing session stopped with DRT-1231
+on the SE pin of ``u_reload.g_place[3].data[190]`` during the second
+optimization pass, not pass 0, and the guard routed the block clean in
+a second session::
+
+    ECO route: guard acts, session 1 stopped on u_reload.g_place\[3\].data\[190\]$_DFFE_PP_/SE without access point (DRT-1231)
+    ECO route: session 2 routed, see build/eco/route_2.log
+    ECO route: router markers after the last pass: 0
+
+The worker-edge removal of bf2a66a covers the tiling of pass 0 only;
+that the later passes' shifted workers stop on the same kind of wire
+end is likely and was not proved.
+
+The whole sign-off run, and ``signoff run --release`` on the same
+views from a checkout of 7c88dce beside the locked limits, both ended::
+
+    FAIL  electrical   21 of 25 items passed
+            fail slew/func/FF: 10 pins over; worst _099164_/C 0.3277 ns (at most 0.32), _099188_/B 0.3275 ns (at most 0.32)
+    SIGNOFF FAIL didgeridoo_ru (not signed off): 28 passed; failed: electrical
+
+The ten pins are loads of one net, ``net12144``, which a placement
+repair buffer (BUFx10) drives to 64 pins. The slew is over its limit at
+FF only, by 1.7 to 7.7 ps in every mode. The routed database came to
+the closing repair with it at 350.5 ps, and the repair's count of 22
+slew misses included it, but ``repair_design`` found only 2 of them and
+left this net. A session on run 31's final database with the sign-off
+parasitics showed the cause: the timer reads 10 misses from the
+extracted nets, while ``repair_design`` works on its own wire estimate
+(EST-0027, wire-load models), finds 2 and changes nothing::
+
+    DIAG slew violations, all corners: 10
+    [INFO RSZ-0034] Found 2 slew violations.
+    DIAG after repair_design: 10
+
+A first change sized up the driver of each such pin within its family:
+in a trial on run 31's routed database it took the BUFx10 to BUFx24 and
+the extracted timing still read the loads over the limit, since the
+wire sets their slew. The closing repair now moves the loads that the
+extracted timing reads over their limit, after ``repair_design``,
+behind a buffer of their own placed at their centre (on run 31's
+routed database: 22 loads of ``net12144`` behind one BUFx4). Run 35
+repeats the closing repair with this change (dc4acd0) on run 31's
+routed database; its first routing session stopped on the same
+DRT-1231 and the guard's second session was still routing when the
+results of this record were taken, so the fix has not yet been seen to
+pass sign-off. Every other sign-off figure of run 31 is close to run
+28's:
+
+==========================  ==================  ==================
+Figure                      Run 28              Run 31
+==========================  ==================  ==================
+Setup, func at SS           +21.9 ps            +12.7 ps
+Hold, shift at FF           +1.9 ps             +1.9 ps
+Hold, func at FF            +3.4 ps             +3.0 ps
+Cells                       77,023              77,086
+Cell area                   10,761 um2          10,782 um2
+Power at TT                 68.4 mW             68.8 mW
+IR drop, worst rail         1.94%               1.94%
+Clock-pin slew at TT        53.2 ps             57.4 ps
+Slew at FF                  within limits       10 pins over
+==========================  ==================  ==================
+
+Because sign-off failed, ``make signoff`` stopped before the own checks
+and ``make macro-timing``, which were then run on run 31's build with
+the same command lines. Every own check passed (162 items): the clock
+trees (core 475 to 526 ps, skew 51 ps, SRAM lead 43 ps; TAP 169 to 204
+ps), the shift hops (1,347 hops, hold at least +21.3 ps at SS and +7.0
+ps at FF; ``tap_tdo`` hold +5,696 / +5,798 ps and setup +6,286 / +6,183
+ps at SS / FF), the scan enable (multiplexer select at least +71.6 ps
+after the ``tck`` fall, at FF), the STIL ``tck`` tables, SLVT 0.1%, and
+BIST, the per-macro faults and launch-on-capture on the final netlist.
+``make macro-timing`` gives +55.1 ps of SS setup (BIST compare) and
+-64.0 ps of FF hold (staging write from ``u_cmp_in.win_data``) at the
+scaled SRAM timing, against +3.0 ps with the kit's views.
+``make views``, ``signoff run --record`` and the bad cases were not run
+on this build, and release 1.0.1 was not tagged.
+
 DRT-1231 in the closing repair
 ==============================
 

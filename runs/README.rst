@@ -295,6 +295,28 @@ exist at that stage. The commit is the one whose files made the run.
      - --
      - --
      - DPL-0036 on a wire buffer outside the core
+   * - 31
+     - make signoff from a clean checkout, to GDS and the whole sign-off run (release run of 1.0.1)
+     - 7c88dce
+     - +12.7
+     - 0
+     - +1.9
+     - 0
+     - 0 (deck), 0 router markers
+     - SIGNOFF FAIL: electrical (10 pins over the slew limit at FF by up to 7.7 ps); 10,782 um2 of cells, 77,086 cells
+
+   * - 35
+     - closing repair on run 31's routed database, with the slew fix
+     - dc4acd0
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 22 loads of net12144 behind one buffer; not finished
+
+Runs 32 to 34 are trials of release 1.1, recorded with it on the branch
+release-1.1.
 
 Runs 05 to 07 time the flow SDC alone, with placement or global-route
 parasitics, at SS and FF, so "0 or better" is the flow's own view and

@@ -18,26 +18,37 @@ GDS views are empty. The four data macros lie along the north edge, the
 four check macros below them, the four staging macros in the south
 band, and the APB, TAP and scan pins on the west edge.
 
-**Status: signed off, release 1.0; release 1.0.1 prepared, not yet
-released.** One `make signoff` from an empty build folder in a clean
-checkout of commit 727a57a (run 26) ends SIGNOFF PASS with
-signoff/pending empty, and every own check passes on its final views;
-`signoff run --release` on the same views ends SIGNOFF PASS as well (29
-checks passed, the lock comparison among them). Commit 727a57a is
-tagged v1.0, and doc/release-1.0.rst is its release note. The RTL is
+**Status: signed off, release 1.0; release 1.0.1 not yet released.**
+One `make signoff` from an empty build folder in a clean checkout of
+commit 727a57a (run 26) ends SIGNOFF PASS with signoff/pending empty,
+and every own check passes on its final views; `signoff run --release`
+on the same views ends SIGNOFF PASS as well (29 checks passed, the lock
+comparison among them). Commit 727a57a is tagged v1.0, and
+doc/release-1.0.rst is its release note. The RTL of the main branch is
 frozen (block specification, section 12.5).
 
 The hand-off corrections of release 1.0.1 (one `tck` waveform for the
 tester and the timing, derated SRAM checks, `scan_en` timed against its
-windows, chain heads sized from timing, the closing repair's routing
-stop removed at its cause, Liberty tables, SDF-annotated BIST and
-capture runs, corner-scaled SRAM timing, document corrections) are
-committed and change no RTL. They were tried on copies of run 26's
-build, restarted at the closing repair on its routed database: run 27
-and run 28 (runs/08-handoff.rst) end SIGNOFF PASS. The release run of
-1.0.1, one `make signoff` and `make views` from a clean checkout, has
-not been made; until it is, the figures below are those of run 26 at
-727a57a, and the rows that the corrections change also give run 28.
+windows, chain heads sized from timing, Liberty tables, SDF-annotated
+BIST and capture runs, corner-scaled SRAM timing, document corrections)
+change no RTL. Tried from the closing repair on run 26's routed
+database (runs 27 and 28) they end SIGNOFF PASS. The first whole runs
+with them met two faults of the layout stages, now fixed (runs 29 and
+30), and the release run from a clean checkout of 7c88dce (run 31) ends
+SIGNOFF FAIL: ten pins of one net are 1.7 to 7.7 ps over the 320 ps
+slew limit at FF, which the closing repair's `repair_design` did not
+see on the routed database (runs/08-handoff.rst, "Run 31"). The repair
+now moves the loads that the extracted timing reads over their limit
+behind a buffer of their own; 1.0.1 is released once a new
+clean-checkout run passes.
+Until then the figures below are those of run 26 at 727a57a, and the
+rows that the corrections change also give run 28 or 31.
+
+Release 1.1 (clock gating of the wide registers, area and power
+recovery, SRAM timing scaled to the corners in the constraints) is in
+progress on the branch release-1.1 and has not been through detailed
+routing; its breakdown of release 1.0 and its first trials are in
+runs/09-recovery.rst on that branch.
 
 ## Targets and results
 
@@ -78,6 +89,12 @@ change of every chain at least +21.1 ps of hold at SS and +5.5 ps at FF,
 `tap_tdo` +6.2 ns of setup at FF. `scan_en` meets its windows with at
 least +70.2 ps (the clock multiplexer's select after the `tck` fall, at
 FF).
+
+Run 31 (commit 7c88dce, the release run from a clean checkout) gives
++12.7 ps of setup (func at SS), +1.9 ps of hold in shift and +3.0 ps
+outside shift (both at FF), 77,086 cells and 10,782 um2 of cell area,
+68.8 mW at TT, 1.94% of IR drop on the worst rail and 57.4 ps of
+clock-pin slew, and fails sign-off on the slew at FF described above.
 
 The function group of the sign-off command passes: eleven bench runs,
 98.3% of lines and 95.3% of branches covered, 30 of 30 mutants (20 of 20
@@ -157,12 +174,25 @@ Corrections for release 1.0.1, each tried in runs 27 and 28
 
 Open, and weaknesses:
 
-- the release run of 1.0.1 (a clean-checkout `make signoff` and `make
-  views`, `signoff run --release` and `--record`, the release note and
-  the tag v1.0.1) has not been made;
+- release 1.0.1: run 31, from a clean checkout of 7c88dce, ends SIGNOFF
+  FAIL on the slew of one net at FF (10 pins, at most 7.7 ps over 320
+  ps); the closing repair's fix has not yet been seen to pass (run 35,
+  from the closing repair on run 31's routed database, had not finished
+  its routing); a new clean-checkout `make
+  signoff` and `make views`, `signoff run --release` and `--record`, the
+  release note and the tag v1.0.1 remain;
+- the closing repair's first routing session stopped with DRT-1231 in
+  run 31 as well, in the router's second optimization pass, and the
+  retry routed it clean; the worker-edge wire removal covers pass 0
+  only;
+- a change of constraints/tck.sdc alone does not restart the layout
+  stages, whose stamps name common.sdc and flow.sdc (fixed on the
+  branch release-1.1); flow/corners.tcl sets 8 threads in every layout
+  session, whatever `THREADS` says;
 - at the corner-scaled SRAM timing every write path into a macro misses
-  hold at FF, by up to 56 ps (write-back into the bank check macros),
-  and the BIST read compare keeps +26.8 ps of setup at SS (run 28); these are
+  hold at FF, by up to 56 ps in run 28 (write-back into the bank check
+  macros) and 64 ps in run 31 (staging write), and the BIST read compare
+  keeps +26.8 ps and +55.1 ps of setup at SS; these are
   estimates on the typical SRAM views, the hold ratio rests on flop hold
   times of a few ps, and closing at that timing is left to release 1.1;
 - the annotated BIST and capture runs use Icarus, which applies none of
@@ -192,7 +222,8 @@ Open, and weaknesses:
   1.86% and 1.94%);
 - the DRC deck of the sign-off command ran on 69 of the die's 345
   windows, not on the whole die;
-- repeated code (`duplicates`): the library reads of the corner sessions
+- repeated code (`duplicates`): the macro-clearing loops of the
+  global-route repair and the tree stage, the library reads of the corner sessions
   in flow/timing_model.tcl, scripts/sdf_write.tcl, scripts/macro_timing.tcl
   and scripts/scan_enable.tcl, the result procedures of the project's
   Tcl checks, the run-time TT views rule in flow/timing_model.mk and
