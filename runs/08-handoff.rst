@@ -200,10 +200,13 @@ extracted timing reads over their limit, after ``repair_design``,
 behind a buffer of their own placed at their centre (on run 31's
 routed database: 22 loads of ``net12144`` behind one BUFx4). Run 35
 repeats the closing repair with this change (dc4acd0) on run 31's
-routed database; its first routing session stopped on the same
-DRT-1231 and the guard's second session was still routing when the
-results of this record were taken, so the fix has not yet been seen to
-pass sign-off. Every other sign-off figure of run 31 is close to run
+routed database. Its first routing session stopped on the same
+DRT-1231 and the guard's second session routed clean. The repair's own
+extraction after routing, which read the same ten misses as sign-off in
+run 31, then read no slew or capacitance miss in any mode, with +13.0
+ps of setup at SS and +1.9 ps of hold at FF. The final stage and the
+sign-off command were not run on it, so the fix has not yet been seen
+to pass sign-off. Every other sign-off figure of run 31 is close to run
 28's:
 
 ==========================  ==================  ==================

@@ -308,12 +308,12 @@ exist at that stage. The commit is the one whose files made the run.
    * - 35
      - closing repair on run 31's routed database, with the slew fix
      - dc4acd0
+     - +13.0
+     - 0
+     - +1.9
      - --
      - --
-     - --
-     - --
-     - --
-     - 22 loads of net12144 behind one buffer; not finished
+     - 22 loads of net12144 behind one buffer; no slew miss in the repair's own extraction after routing (flow view, +13.0 setup, +1.9 hold); no sign-off run
 
 Runs 32 to 34 are trials of release 1.1, recorded with it on the branch
 release-1.1.

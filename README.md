@@ -176,9 +176,10 @@ Open, and weaknesses:
 
 - release 1.0.1: run 31, from a clean checkout of 7c88dce, ends SIGNOFF
   FAIL on the slew of one net at FF (10 pins, at most 7.7 ps over 320
-  ps); the closing repair's fix has not yet been seen to pass (run 35,
-  from the closing repair on run 31's routed database, had not finished
-  its routing); a new clean-checkout `make
+  ps); with the closing repair's fix, run 35 (from the closing repair
+  on run 31's routed database) reads no slew miss in the repair's own
+  extraction after routing, but neither its final stage nor sign-off
+  has been run; a new clean-checkout `make
   signoff` and `make views`, `signoff run --release` and `--record`, the
   release note and the tag v1.0.1 remain;
 - the closing repair's first routing session stopped with DRT-1231 in
