@@ -20,7 +20,7 @@ ORFS      := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ORFS_OUT  := $(BUILD)/orfs/results/asap7/$(DESIGN)/base
 
 RTL       := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SDC       := constraints/flow.sdc constraints/common.sdc
+SDC       := constraints/flow.sdc constraints/common.sdc constraints/tck.sdc
 
 SETUP     := flow/setup.tcl flow/scan_rules.tcl flow/clock_gate_views.sh
 VIEWS     := $(BUILD)/lib/views.done

@@ -6,7 +6,8 @@ set design    didgeridoo_ru
 set platform  $::env(FLOW_HOME)/platforms/asap7
 set macros    {fakeram7_64x256 fakeram7_64x21 fakeregfile_64x64}
 
-set_thread_count 8
+# The thread count is the one on openroad's command line (THREADS in the
+# Makefile, 2 for the views and checks), so a session runs as it was started.
 
 # ==============================================================
 # Libraries
