@@ -17,24 +17,24 @@ set block [ord::get_db_block]
 # Kept wires that end on a pin at a worker edge
 # ==============================================================
 
-# On a routed database the router's first pass opens every worker, 7 by
-# 7 gcells tiled from the grid's origin, and takes a pin as a terminal
-# wherever a kept wire ends truncated, or a via sits, on the pin inside
-# the worker, edges included. If none of the pin's access points lies in
-# that worker, the router stops with DRT-1231. This stopped runs 24 to 26
-# on the SE pin of g_bank[1].u_bank.cme_data[147], whose M2 shape spans x
-# 62.851 to 63.869 um, with a wire end from the routing stage on the
-# worker edge at 63.840 um and every access point to the west of it.
-# Such nets are routed again from their guides, clock nets included.
-# Macro pins are left out. Eight of them have such an end in run 26, and
-# its second session routed clean with their wires kept.
+# On a routed database the router opens workers of 7 by 7 gcells (3 or
+# 5 in a few later passes) and takes a pin as a terminal wherever a kept
+# wire ends truncated, or a via sits, on the pin inside the worker, edges
+# included. If none of the pin's access points lies in that worker, it
+# stops with DRT-1231. The first pass tiles the workers from the grid's
+# origin and later passes shift the tiling by whole gcells (the third by
+# 5), so every gcell line is a worker edge in some pass. Runs 24 to 26
+# stopped in the first pass on the SE pin of g_bank[1].u_bank.cme_data[147]
+# (wire end at x = 63.840 um, gcell line 112), runs 31 and 35 in the third
+# on the SE pin of u_reload.g_place[3].data[190] (x = 132.810 um, gcell
+# line 233). In both, a wire end of the routing stage lies on the pin
+# exactly on the line. Such nets are routed again from their guides,
+# clock nets included (five nets in run 35). Macro pins are left out.
 set dbu   [$block getDbUnitsPerMicron]
 set grid  [$block getGCellGrid]
 set edges [dict create x {} y {}]
 foreach axis {x y} lines [list [$grid getGridX] [$grid getGridY]] {
-    for {set index 0} {$index < [llength $lines]} {incr index 7} {
-        dict set edges $axis [lindex $lines $index] 1
-    }
+    foreach line $lines { dict set edges $axis $line 1 }
 }
 
 proc pins_under {net x y layers} {
