@@ -205,9 +205,18 @@ DRT-1231 and the guard's second session routed clean. The repair's own
 extraction after routing, which read the same ten misses as sign-off in
 run 31, then read no slew or capacitance miss in any mode, with +13.0
 ps of setup at SS and +1.9 ps of hold at FF. The final stage and the
-sign-off command were not run on it, so the fix has not yet been seen
-to pass sign-off. Every other sign-off figure of run 31 is close to run
-28's:
+whole sign-off run on it then ended SIGNOFF PASS (28 checks passed),
+with the electrical check clean in every mode and corner::
+
+    PASS  electrical   25 of 25 items passed, 846 s
+    SIGNOFF PASS didgeridoo_ru: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Run 35's other sign-off figures equal run 31's to the stated digits
+(setup +13.0 ps, hold +1.9 ps shift and +3.0 ps func at FF, 77,086
+cells, 10,782 um2, 68.8 mW, IR 1.94%, clock-pin slew 57.4 ps). Run 35
+is a repair on run 31's database, not a release run: its own checks,
+views and ``--release`` were not run. Every other sign-off figure of
+run 31 is close to run 28's:
 
 ==========================  ==================  ==================
 Figure                      Run 28              Run 31

@@ -306,14 +306,14 @@ exist at that stage. The commit is the one whose files made the run.
      - SIGNOFF FAIL: electrical (10 pins over the slew limit at FF by up to 7.7 ps); 10,782 um2 of cells, 77,086 cells
 
    * - 35
-     - closing repair on run 31's routed database, with the slew fix
+     - closing repair on run 31's routed database, with the slew fix, to GDS and the whole sign-off run
      - dc4acd0
      - +13.0
      - 0
      - +1.9
-     - --
-     - --
-     - 22 loads of net12144 behind one buffer; no slew miss in the repair's own extraction after routing (flow view, +13.0 setup, +1.9 hold); no sign-off run
+     - 0
+     - 0 (deck)
+     - SIGNOFF PASS (28 passed) after the final stage; 22 loads of net12144 behind one buffer; 10,782 um2 of cells, 77,086 cells
 
 Runs 32 to 34 are trials of release 1.1, recorded with it on the branch
 release-1.1.
