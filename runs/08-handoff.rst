@@ -1,9 +1,9 @@
 .. ==============================================================
-.. 08-handoff.rst  Runs 27 to 31, hand-off corrections and 1.0.1
+.. 08-handoff.rst  Runs 27 to 38, hand-off corrections and 1.0.1
 .. ==============================================================
 
 ==========================================================
-Runs 27 to 31: hand-off corrections and release 1.0.1
+Runs 27 to 38: hand-off corrections and release 1.0.1
 ==========================================================
 
 Release 1.0 left the hand-off with faults that a chip integrator or a
@@ -247,6 +247,36 @@ scaled SRAM timing, against +3.0 ps with the kit's views.
 ``make views``, ``signoff run --record`` and the bad cases were not run
 on this build, and release 1.0.1 was not tagged.
 
+Run 36: a whole run with the repair's fixes
+===========================================
+
+Run 36 is one ``make signoff`` from an empty build folder in a clean
+checkout of 6f08604, at 8 threads. While it was in detailed routing,
+its checkout was moved on to 17832d4, which changes flow/eco_dr.tcl
+only, a file that no stage before the closing repair reads; the
+closing repair and every later stage ran with 17832d4. Detailed
+routing ended with 0 violations. The closing repair took the wires off
+the five nets that the rule of 17832d4 finds (see DRT-1231 below),
+among them ``net17406`` of the SE pin that stopped runs 31 and 35, and
+routed the block clean in one session, with 0 router markers; the
+guard did not act. The whole sign-off run ended::
+
+    SIGNOFF PASS didgeridoo_ru: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Its figures equal run 35's to the stated digits: +13.0 ps of setup
+(func, capture and mbist at SS), +502.2 ps in shift, +1.9 ps of hold in
+shift and +3.0 ps outside it (FF), 77,086 cells and 10,782 um2 of cell
+area, 68.8 mW at TT, 1.87% and 1.94% of IR drop, 57.4 ps of clock-pin
+slew and 19.9 ps of port skew on ``clk``. Every own check passed on its
+final netlist, and ``make macro-timing`` gave +55.1 ps of SS setup and
+-64.0 ps of FF hold at the scaled SRAM timing, as in run 31.
+``signoff run --release`` on the same views, from a checkout of 17832d4
+beside the locked limits, ended SIGNOFF PASS with 29 checks passed.
+Run 36's build folder was lost with its machine before ``make views``,
+``signoff run --record`` and the bad cases ran on it, and its checkout
+changed commit during the run, so it is not the release run of 1.0.1;
+run 38 below is.
+
 DRT-1231 in the closing repair
 ==============================
 
@@ -265,6 +295,16 @@ of it, so the one-site padding that had been tried against the stop
 could not help. The repair's routing session now takes the wires off
 every signal net with such an end on a standard-cell pin before it
 routes; the retry stays as a guard and says when it acts.
+
+Runs 31 and 35 stopped in the third optimization pass instead, on the
+SE pin of ``u_reload.g_place[3].data[190]``, whose net ``net17406`` has
+a wire end of the routing stage on the pin at x = 132.810 um, gcell
+line 233. That line is no edge of the first pass's tiling, but the
+later passes shift the workers by whole gcells (the third by five), so
+every gcell line is a worker edge in some pass. The rule now takes
+every gcell line (17832d4): on run 35's database it finds five nets,
+the stopping one among them, against none before, and run 36's closing
+repair routed clean in one session.
 
 Chain heads
 ===========

@@ -314,8 +314,17 @@ exist at that stage. The commit is the one whose files made the run.
      - 0
      - 0 (deck)
      - SIGNOFF PASS (28 passed) after the final stage; 22 loads of net12144 behind one buffer; 10,782 um2 of cells, 77,086 cells
+   * - 36
+     - make signoff from a clean checkout, to GDS, the whole sign-off run and the own checks; the checkout moved to 17832d4 before the closing repair
+     - 6f08604, 17832d4
+     - +13.0
+     - 0
+     - +1.9
+     - 0
+     - 0 (deck), 0 router markers
+     - SIGNOFF PASS (28 passed), and 29 under --release; closing repair routed in one session; 10,782 um2 of cells, 77,086 cells; build lost before the views and the record
 
-Runs 32 to 34 are trials of release 1.1, recorded with it on the branch
+Runs 32 to 34 and 37 are trials of release 1.1, recorded with it on the branch
 release-1.1.
 
 Runs 05 to 07 time the flow SDC alone, with placement or global-route
@@ -333,10 +342,11 @@ reset-release checks found), "Run 05 to 07, clock tree and routing",
 to 22: closure" (IR model and grid, clock tree, correlated timing) and
 "Runs 23 to 26: core tree, release" (the redesigned core tree and the
 builds from an empty folder, the closing repair's routing and release
-1.0) and "Runs 27 to 31: hand-off corrections and release 1.0.1" (the
+1.0) and "Runs 27 to 38: hand-off corrections and release 1.0.1" (the
 corrections of release 1.0.1, tried from the closing repair on run 26's
-routed database, the two stops of the first whole run with them, and
-the release run). signoff.csv holds the figures of run 26, written by ``signoff run
+routed database, the two stops of the first whole run with them, the
+slew and routing-stop fixes of the closing repair, and the release
+run). signoff.csv holds the figures of run 26, written by ``signoff run
 --record`` on run 26's build, bist_results.txt the per-macro BIST faults on the final netlist of
 run 26, and bist_sdf_results.txt the same with SDF delays at SS and FF
 on the final database of run 28.
