@@ -392,24 +392,27 @@ Hold time, largest           55.0 ps     55.0 ps
 The kit's standard cells are 1.48 times slower at SS than at TT and
 0.69 times as slow at FF (the 90th and 10th percentiles of the cell
 arcs on the macro paths), and their setup and hold times change by up
-to 1.76 and 2.09 times. Memories that scaled the same way would leave
+to 1.76 and 2.22 times. Memories that scaled the same way would leave
 the block with the slacks in the table below. This exposure was
-measured by ``make macro-timing`` on the final database of run 28. It
-rests on the kit's typical SRAM views and is an estimate.
+measured by ``make macro-timing`` on the final database of run 38
+(release 1.0.1). It rests on the kit's typical SRAM views and is an
+estimate.
 
 ==========================  ==============  ==============
 Paths                       SS setup        FF hold
 ==========================  ==============  ==============
-Read into the SYN stage     +194.2 ps       +70.5 ps
-Write-back into the banks   +110.8 ps       -56.4 ps
-Staging write               +531.0 ps       -53.0 ps
-Staging read                +633.1 ps       +51.3 ps
-BIST                        +26.8 ps        -42.7 ps
+Read into the SYN stage     +196.3 ps       +69.8 ps
+Write-back into the banks   +100.6 ps       -62.2 ps
+Staging write               +549.8 ps       -64.0 ps
+Staging read                +625.7 ps       +63.4 ps
+BIST                        +55.1 ps        -53.4 ps
 ==========================  ==============  ==============
 
-The write paths into the macros miss hold at FF by up to 56 ps at this
+The write paths into the macros miss hold at FF by up to 64 ps at this
 scaling, and the binding figure for a replacement memory is its hold
-time at FF. With the kit's views these paths meet hold by 3.4 ps, so a
-memory whose FF hold time exceeds 58 ps (64x21), 62 ps (two-port) or
-72 ps (64x256), derates included, is not covered by this release.
+time at FF. With the kit's views these paths meet hold by 3.0 ps. On
+the final database of run 28 (worst FF hold -56.4 ps at this scaling), a
+memory whose FF hold time exceeded 58 ps (64x21), 62 ps (two-port) or
+72 ps (64x256), derates included, was not covered; those bounds were
+not measured again on run 38.
 

@@ -277,6 +277,53 @@ Run 36's build folder was lost with its machine before ``make views``,
 changed commit during the run, so it is not the release run of 1.0.1;
 run 38 below is.
 
+Run 38: the release run of 1.0.1
+================================
+
+Run 38 is one ``make signoff`` from an empty build folder in a clean
+checkout of 748e53b, at 8 threads, on a new machine; it took 2 hours 41
+minutes to the end of ``make macro-timing``. Its flow files are those of
+run 36's closing repair and later stages. Detailed routing ended with 0
+violations; the closing repair took the wires off the same five nets as
+in run 36 and routed the block in one session with 0 router markers.
+The whole sign-off run ended::
+
+    SIGNOFF PASS didgeridoo_ru: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+with the figures of run 36 to every digit of the report: +12.957 ps of
+setup (func, capture and mbist at SS, ``u_gather.enq_line[2]`` to a
+bank entry), +502.2 ps in shift, +1.861 ps of hold in shift and +2.95 ps
+outside it (FF, a staging write into ``u_sram_stage_0``), 77,086 cells,
+10,782 um2 of cell area, 802,600 um of wire, 68.792 mW at TT, IR drop
+1.87% (13.1 mV) on VDD and 1.944% (13.6 mV) on VSS, 57.4 ps of
+clock-pin slew at TT, at most 314.5 ps of slew at FF (limit 320 ps),
+19.9 ps of port skew on ``clk``, and 0 opens and 0 shorts. Every own
+check passed (0 FAIL lines): the 16 chains flush and take a pattern,
+the four-state reset, SLVT 0.1% (50 of 77,086 cells), the clock trees
+(core 475 to 526 ps, skew 51 ps, SRAM lead 43 ps; APB 134 to 137 ps;
+TAP 169 to 204 ps), BIST on all 12 macros and a stuck-at 1 and 0 in
+each macro flagged on that macro alone (bist_results.txt in this
+folder), the STIL ``tck`` tables and the STIL-driven shift,
+launch-on-capture (first pulse 6.468 ns, 5.5 ``clk`` cycles, after the
+``scan_en`` fall; both pulses 1.176 ns apart; the unload equal to the
+scan-inserted netlist's capture bit by bit), the scan enable (select at
+least +71.7 ps after the ``tck`` fall, at FF) and the shift hops (1,347
+hops, hold at least +21.3 ps at SS and +7.0 ps at FF). ``make
+macro-timing`` gives, at the scaled SRAM timing, +55.1 ps of SS setup
+(BIST compare) and -64.0 ps of FF hold (staging write from
+``u_cmp_in.win_data[49]``), as in runs 31 and 36.
+
+``make views`` on the same build then wrote and read back every view;
+the Liberty models are within 3.2 ps of the flat block at every port,
+corner and drive point. ``signoff run --release`` on the same views, from a checkout of
+748e53b beside the locked limits, ended SIGNOFF PASS with 29 checks
+(lock 3 of 3), and ``signoff run --record`` SIGNOFF PASS with 27 checks,
+writing signoff.csv in this folder. ``make -k views-cases
+checks-cases`` on the same build saw each of its 32 bad cases fail for
+its item. The annotated runs (``make sdf-bist sdf-loc``) were not run on
+this build. CI (.ci/run) passed in a fresh clone of 748e53b with 4 threads
+(9 minutes 41 seconds).
+
 DRT-1231 in the closing repair
 ==============================
 

@@ -323,6 +323,15 @@ exist at that stage. The commit is the one whose files made the run.
      - 0
      - 0 (deck), 0 router markers
      - SIGNOFF PASS (28 passed), and 29 under --release; closing repair routed in one session; 10,782 um2 of cells, 77,086 cells; build lost before the views and the record
+   * - 38
+     - make signoff and make views from a clean checkout, to GDS, the whole sign-off run, the own checks and the hand-off views (release run of 1.0.1)
+     - 748e53b
+     - +13.0
+     - 0
+     - +1.9
+     - 0
+     - 0 (deck), 0 router markers
+     - SIGNOFF PASS (28 passed); 29 passed under --release; --record wrote signoff.csv; views read back, 32 bad cases fail for their items; 10,782 um2 of cells, 77,086 cells; figures equal to run 36's
 
 Runs 32 to 34 and 37 are trials of release 1.1, recorded with it on the branch
 release-1.1.
@@ -346,7 +355,7 @@ builds from an empty folder, the closing repair's routing and release
 corrections of release 1.0.1, tried from the closing repair on run 26's
 routed database, the two stops of the first whole run with them, the
 slew and routing-stop fixes of the closing repair, and the release
-run). signoff.csv holds the figures of run 26, written by ``signoff run
---record`` on run 26's build, bist_results.txt the per-macro BIST faults on the final netlist of
-run 26, and bist_sdf_results.txt the same with SDF delays at SS and FF
+run). signoff.csv holds the figures of run 38, written by ``signoff run
+--record`` on run 38's build, bist_results.txt the per-macro BIST faults on the final netlist of
+run 38, and bist_sdf_results.txt the same with SDF delays at SS and FF
 on the final database of run 28.

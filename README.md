@@ -11,38 +11,38 @@ March C- memory BIST and an IEEE 1149.1 TAP.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the final GDS of run 26 (commit 727a57a, release 1.0),
+The picture is the final GDS of run 38 (commit 748e53b, release 1.0.1),
 drawn by `make picture`: the standard-cell rows in blue (M1), the M5
 routing in red, and the SRAM macros dark with their names, since their
 GDS views are empty. The four data macros lie along the north edge, the
 four check macros below them, the four staging macros in the south
 band, and the APB, TAP and scan pins on the west edge.
 
-**Status: signed off, release 1.0; release 1.0.1 not yet released.**
+**Status: signed off, release 1.0.1.**
 One `make signoff` from an empty build folder in a clean checkout of
-commit 727a57a (run 26) ends SIGNOFF PASS with signoff/pending empty,
-and every own check passes on its final views; `signoff run --release`
-on the same views ends SIGNOFF PASS as well (29 checks passed, the lock
-comparison among them). Commit 727a57a is tagged v1.0, and
-doc/release-1.0.rst is its release note. The RTL of the main branch is
-frozen (block specification, section 12.5).
+commit 748e53b (run 38) ends SIGNOFF PASS with signoff/pending empty,
+and every own check passes on its final views; `make views` writes and
+reads back every hand-off view of that build. `signoff run --release`
+on the same views, from a checkout of 748e53b beside the locked limits,
+ends SIGNOFF PASS as well (29 checks passed, the lock comparison among
+them), and `signoff run --record` on them (27 passed) wrote
+runs/signoff.csv.
+Commit 748e53b is tagged v1.0.1 and doc/release-1.0.1.rst is its
+release note; commit 727a57a (run 26) stays tagged v1.0, with
+doc/release-1.0.rst. The RTL of the main branch is frozen (block
+specification, section 12.5), and release 1.0.1 changes none of it.
 
-The hand-off corrections of release 1.0.1 (one `tck` waveform for the
-tester and the timing, derated SRAM checks, `scan_en` timed against its
-windows, chain heads sized from timing, Liberty tables, SDF-annotated
+Release 1.0.1 carries the hand-off corrections (one `tck` waveform for
+the tester and the timing, derated SRAM checks, `scan_en` timed against
+its windows, chain heads sized from timing, Liberty tables, SDF-annotated
 BIST and capture runs, corner-scaled SRAM timing, document corrections)
-change no RTL. Tried from the closing repair on run 26's routed
-database (runs 27 and 28) they end SIGNOFF PASS. The first whole runs
-with them met two faults of the layout stages, now fixed (runs 29 and
-30), and the release run from a clean checkout of 7c88dce (run 31) ends
-SIGNOFF FAIL: ten pins of one net are 1.7 to 7.7 ps over the 320 ps
-slew limit at FF, which the closing repair's `repair_design` did not
-see on the routed database (runs/08-handoff.rst, "Run 31"). The repair
-now moves the loads that the extracted timing reads over their limit
-behind a buffer of their own; 1.0.1 is released once a new
-clean-checkout run passes.
-Until then the figures below are those of run 26 at 727a57a, and the
-rows that the corrections change also give run 28 or 31.
+and two fixes of the closing repair found by the first release runs: it
+moves the loads that the extracted timing reads over the slew limit
+behind a buffer of their own (run 31 failed sign-off on ten such pins
+at FF), and it takes off the wires that end on a pin at any gcell line,
+which stopped its routing with DRT-1231 (runs/08-handoff.rst, runs 31
+to 38). Run 36, a whole run with both fixes, passed as well, but its
+build was lost before its views and record were made.
 
 Release 1.1 (clock gating of the wide registers, area and power
 recovery, SRAM timing scaled to the corners in the constraints) is in
@@ -53,48 +53,36 @@ runs/09-recovery.rst on that branch.
 ## Targets and results
 
 Each target of the Didgeridoo-RU requirements is given against its
-measured result, from run 26 (commit 727a57a) unless the row says
-otherwise; runs/README.rst lists every run. Slack, power and IR figures
+measured result, from run 38 (commit 748e53b, release 1.0.1) unless the
+row says otherwise; runs/README.rst lists every run. Slack, power and IR figures
 rest on the kit's typical-only SRAM views, and IR on the limits' added
 SRAM power, so they are estimates.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, every mode at SS and FF | 850 MHz (1.176 ns) | worst setup +21.8 ps (func, capture and mbist at SS), +505.2 ps in shift; worst hold +2.6 ps outside shift (capture, FF), +1.9 ps in shift (FF) | run 26, 727a57a |
-| Setup and hold uncertainty | 35 ps, 8 ps | in every mode SDC; sdc check passes | run 26, 727a57a |
-| Port budgets | 590/650 ps in, 530/470 ps out, APB 4 ns, TAP and scan 8 ns | in every mode SDC; sdc and constrained pass; port skew at most 20.8 ps on `clk` (limit 58.8 ps) | run 26, 727a57a |
-| Core rectangle and utilization | about 1.6:1 at 56% | 225.5 x 140.4 um, 1.606:1; 56.2% at floorplan, 57.4% final | run 26, 727a57a |
-| Die area (outline at RTL freeze) | at most 33,300 um2 | 33,260 um2 | run 26, 727a57a |
-| Static IR drop per rail | at most 3% | VDD 1.86%, VSS 1.94% at 68.4 mW (estimate) | run 26, 727a57a |
-| SLVT share | at most 28% of cells | 0.1% (55 of 77,034 cells) | run 26, 727a57a |
-| Chain lengths | within one flop | 16 chains of 634 and 635 flops; flush and pattern through every chain of the final netlist, also driven from the STIL description | run 26, 727a57a |
-| Shift at 50 MHz | closed | setup +505.2 ps at SS; hold +21.1 ps at SS and +1.9 ps at FF; every branch change of every chain at least +21.1 ps at SS and +5.5 ps at FF (`make shift-hops`) | run 26, 727a57a |
-| Launch-on-capture | two core-clock pulses from the pulse controller | two pulses one period apart at every enabled register clock net, count 2 in SCAN_CTRL, and the unloaded state equal to the scan-inserted netlist's capture bit by bit (`make loc`, zero delay); with SDF delays at SS and FF the unload equals a zero-delay run in the same simulator (run 28, 5b3d82d) | run 26, 727a57a |
-| Clock trees at SS (block specification, section 10) | core insertion at most 560 ps, skew at most 60 ps, SRAM clocks 30 to 70 ps early | core 479 to 522 ps, skew 43 ps, SRAM clocks 51 ps early; APB 147 to 152 ps, TAP 144 to 175 ps | run 26, 727a57a |
-| Clock-pin slew | at most 60 ps at TT | 53.2 ps worst | run 26, 727a57a |
-| BIST on every macro | passes on the final routed netlist | 12 of 12 pass, and a stuck-at 1 and a stuck-at 0 planted in each macro are each flagged on that macro alone (runs/bist_results.txt); the same with SDF delays at SS and FF (runs/bist_sdf_results.txt, run 28, 5b3d82d) | run 26, 727a57a |
-| DRC, LVS, routing | clean | DRC: 0 judged markers in the 69 of 345 windows that the deck ran on (markers in 16 rules that stock blocks also break are not judged; the SRAMs are black boxes); LVS clean; 0 router markers, no open or short | run 26, 727a57a |
-| Line updates | at least 2,000 per kcycle | 2001 | run 26, 727a57a |
-| Cells | about 50,000 (sign-off ceiling 100,000) | 74,842 after synthesis, 77,034 final | run 26, 727a57a |
+| Core clock, every mode at SS and FF | 850 MHz (1.176 ns) | worst setup +13.0 ps (func, capture and mbist at SS), +502.2 ps in shift; worst hold +3.0 ps outside shift (func and capture, FF), +1.9 ps in shift (FF) | run 38, 748e53b |
+| Setup and hold uncertainty | 35 ps, 8 ps | in every mode SDC; sdc check passes | run 38, 748e53b |
+| Port budgets | 590/650 ps in, 530/470 ps out, APB 4 ns, TAP and scan 8 ns | in every mode SDC; sdc and constrained pass; port skew at most 19.9 ps on `clk` (limit 58.8 ps) | run 38, 748e53b |
+| Core rectangle and utilization | about 1.6:1 at 56% | 225.5 x 140.4 um, 1.606:1; 56.2% at floorplan, 57.5% final | run 38, 748e53b |
+| Die area (outline at RTL freeze) | at most 33,300 um2 | 33,260 um2 | run 38, 748e53b |
+| Static IR drop per rail | at most 3% | VDD 1.87%, VSS 1.94% at 68.8 mW (estimate) | run 38, 748e53b |
+| SLVT share | at most 28% of cells | 0.1% (50 of 77,086 cells) | run 38, 748e53b |
+| Chain lengths | within one flop | 16 chains of 634 and 635 flops; flush and pattern through every chain of the final netlist, also driven from the STIL description | run 38, 748e53b |
+| Shift at 50 MHz | closed | setup +502.2 ps at SS; hold +1.9 ps at FF; every branch change of every chain (1,347 hops) at least +21.3 ps of hold at SS and +7.0 ps at FF, at the tester's `tck` (`make shift-hops`) | run 38, 748e53b |
+| Launch-on-capture | two core-clock pulses from the pulse controller | two pulses one period apart at every enabled register clock net, count 2 in SCAN_CTRL, and the unloaded state equal to the scan-inserted netlist's capture bit by bit (`make loc`, zero delay); with SDF delays at SS and FF the unload equals a zero-delay run in the same simulator (run 28, 5b3d82d) | run 38, 748e53b |
+| Clock trees at SS (block specification, section 10) | core insertion at most 560 ps, skew at most 60 ps, SRAM clocks 30 to 70 ps early | core 475 to 526 ps, skew 51 ps, SRAM clocks 43 ps early; APB 134 to 137 ps, TAP 169 to 204 ps | run 38, 748e53b |
+| Clock-pin slew | at most 60 ps at TT | 57.4 ps worst | run 38, 748e53b |
+| BIST on every macro | passes on the final routed netlist | 12 of 12 pass, and a stuck-at 1 and a stuck-at 0 planted in each macro are each flagged on that macro alone (runs/bist_results.txt); the same with SDF delays at SS and FF (runs/bist_sdf_results.txt, run 28, 5b3d82d) | run 38, 748e53b |
+| DRC, LVS, routing | clean | DRC: 0 judged markers in the 69 of 345 windows that the deck ran on (markers in 16 rules that stock blocks also break are not judged; the SRAMs are black boxes); LVS clean; 0 router markers, no open or short | run 38, 748e53b |
+| Line updates | at least 2,000 per kcycle | 2001 | run 38, 748e53b |
+| Cells | about 50,000 (sign-off ceiling 100,000) | 74,842 after synthesis, 77,086 final (release 1.0: 77,034) | run 38, 748e53b |
 
-Run 28 (commit 5b3d82d, the closing repair onwards on run 26's routed
-database, with the 1.0.1 constraints) ends SIGNOFF PASS with 28 checks
-and gives the same figures within 0.1 ps of slack and 11 cells: setup
-+21.9 ps (func at SS), hold +1.9 ps (shift at FF) and +3.4 ps outside
-shift (func at FF, now on a check macro's data pin, whose hold time
-carries the 10% derate), 77,023 cells, IR 1.86% and 1.94%, clock-pin
-slew 53.2 ps, and the clock trees as above. It times shift and the TAP
-at the tester's `tck` (rise at 14 ns, fall at 20 ns): every branch
-change of every chain at least +21.1 ps of hold at SS and +5.5 ps at FF,
-`tap_tdo` +6.2 ns of setup at FF. `scan_en` meets its windows with at
-least +70.2 ps (the clock multiplexer's select after the `tck` fall, at
-FF).
-
-Run 31 (commit 7c88dce, the release run from a clean checkout) gives
-+12.7 ps of setup (func at SS), +1.9 ps of hold in shift and +3.0 ps
-outside shift (both at FF), 77,086 cells and 10,782 um2 of cell area,
-68.8 mW at TT, 1.94% of IR drop on the worst rail and 57.4 ps of
-clock-pin slew, and fails sign-off on the slew at FF described above.
+Against release 1.0 (run 26, 727a57a), run 38 has 8.8 ps less setup
+slack (+21.8 ps before), 52 more cells (77,034) and 20 um2 more cell
+area (10,762 um2), 68.8 mW against 68.4 mW at TT, and the same IR drop
+within 0.01 points; its clock-pin slew is 57.4 ps against 53.2 ps. Run
+38 repeats run 36's sign-off figures to every digit, as both ran the same
+flow files at the same thread count.
 
 The function group of the sign-off command passes: eleven bench runs,
 98.3% of lines and 95.3% of branches covered, 30 of 30 mutants (20 of 20
@@ -136,12 +124,17 @@ Closed, at the commits named in runs/README.rst:
   with and without physical cells, SPEF and SDC; on run 28's database
   the 1.0.1 views read back as well, with the Liberty tables within
   4.3 ps of the flat block at every port, corner and check point;
-- release 1.0: doc/release-1.0.rst, tag v1.0 on 727a57a; runs/signoff.csv
-  holds run 26's figures, written by `signoff run --record` on run 26's
-  build (SIGNOFF PASS, 28 checks).
+- release 1.0: doc/release-1.0.rst, tag v1.0 on 727a57a (run 26);
+- release 1.0.1: run 38, one `make signoff` and `make views` from a
+  clean checkout of 748e53b, SIGNOFF PASS with 28 checks and
+  signoff/pending empty, every own check passing on its final netlist;
+  doc/release-1.0.1.rst, tag v1.0.1 on 748e53b; runs/signoff.csv holds
+  run 38's figures, written by `signoff run --record` on run 38's build
+  (SIGNOFF PASS, 27 checks; the record itself not applicable); CI (.ci/run) passed in a fresh clone of
+  748e53b, with 4 threads.
 
-Corrections for release 1.0.1, each tried in runs 27 and 28
-(runs/08-handoff.rst):
+Corrections of release 1.0.1, first tried in runs 27 and 28 and all in
+release run 38 (runs/08-handoff.rst):
 
 - `tck` is defined once (constraints/tck.sdc) as the tester applies it,
   falling at the start of each 20 ns period and rising 14 ns into it;
@@ -170,30 +163,21 @@ Corrections for release 1.0.1, each tried in runs 27 and 28
   integration notes, section 10 (`make macro-timing`, dfa7d04);
 - the clock-tree check takes each sink's edge time from its clock's
   waveform (a3562dc);
-- `make ci` runs its function checks beside the flow (295cfc2).
+- `make ci` runs its function checks beside the flow (295cfc2);
+- the closing repair moves the loads that the extracted timing reads over
+  the slew limit behind a buffer of their own (dc4acd0), and takes off,
+  before it routes, the wires of every signal net that ends on a pin at
+  a gcell line, so that its routing runs in one session in runs 36 and
+  38 (17832d4);
+- every layout session takes its thread count from the command line, and
+  a change of constraints/tck.sdc restarts the layout stages (6f08604).
 
 Open, and weaknesses:
 
-- release 1.0.1: run 31, from a clean checkout of 7c88dce, ends SIGNOFF
-  FAIL on the slew of one net at FF (10 pins, at most 7.7 ps over 320
-  ps); with the closing repair's fix, run 35 (from the closing repair
-  on run 31's routed database) reads no slew miss in the repair's own
-  extraction after routing, but neither its final stage nor sign-off
-  has been run; a new clean-checkout `make
-  signoff` and `make views`, `signoff run --release` and `--record`, the
-  release note and the tag v1.0.1 remain;
-- the closing repair's first routing session stopped with DRT-1231 in
-  run 31 as well, in the router's second optimization pass, and the
-  retry routed it clean; the worker-edge wire removal covers pass 0
-  only;
-- a change of constraints/tck.sdc alone does not restart the layout
-  stages, whose stamps name common.sdc and flow.sdc (fixed on the
-  branch release-1.1); flow/corners.tcl sets 8 threads in every layout
-  session, whatever `THREADS` says;
 - at the corner-scaled SRAM timing every write path into a macro misses
   hold at FF, by up to 56 ps in run 28 (write-back into the bank check
-  macros) and 64 ps in run 31 (staging write), and the BIST read compare
-  keeps +26.8 ps and +55.1 ps of setup at SS; these are
+  macros) and 64.0 ps in runs 31, 36 and 38 (staging write), and the
+  BIST read compare keeps +55.1 ps of setup at SS in run 38; these are
   estimates on the typical SRAM views, the hold ratio rests on flop hold
   times of a few ps, and closing at that timing is left to release 1.1;
 - the annotated BIST and capture runs use Icarus, which applies none of
@@ -237,9 +221,13 @@ Every bad case in tests/cases fails its check for the item it names.
 runs 27 and 28 (the staged runs with the 1.0.1 constraints and
 scripts), and each of their 32 bad cases failed for its item both
 times. The two floorplan cases run in every CI run (last in the fresh
-clone of 295cfc2), and the three SDF cases (`make sdf-cases`) failed
-for their items on run 28's database. None has been run on a release
-build of 1.0.1 yet.
+clone of 748e53b), and the three SDF cases (`make sdf-cases`) failed
+for their items on run 28's database. On release run 38's build `make
+-k views-cases checks-cases` ran in full and each of the 32 bad cases
+failed for its item (20 minutes); `make sdf-bist sdf-loc sdf-cases` was
+not run on it. No check script or bad case has changed since run 28
+(5b3d82d), only the layout stages (tree stage, global-route repair,
+closing repair and the thread count).
 
 ## Building and testing
 
@@ -255,10 +243,10 @@ fresh clone of commit 295cfc2 with an empty build folder it took 926 s
 (15 min 26 s) on this machine, beside a closing-repair routing run; the
 same target with the function checks ahead of the flow took 1,239 s.
 
-`make signoff` builds everything from a clean checkout to GDS (4 hours
-3 minutes in run 26, at 8 threads and 12 for detailed routing, which
-with the closing repair's two routing sessions took about two hours of
-it; the repair routes in one session since run 27), runs the early IR analysis
+`make signoff` builds everything from a clean checkout to GDS (2 hours
+41 minutes in run 38 at 8 threads, with the sign-off run and the own
+checks; detailed routing at 8 threads needs about 34 GB of memory),
+runs the early IR analysis
 (`make early-ir`), the whole `signoff run` into build/signoff/full, the
 own checks (`make checks`), the shift hop report (`make shift-hops`) and
 the corner-scaled SRAM timing (`make macro-timing`).
