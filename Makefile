@@ -25,7 +25,7 @@ SDC       := constraints/flow.sdc constraints/common.sdc constraints/tck.sdc
 SETUP     := flow/setup.tcl flow/scan_rules.tcl flow/clock_gate_views.sh
 VIEWS     := $(BUILD)/lib/views.done
 
-.PHONY: all synth synth-units floorplan early-ir place early check-floorplan ci picture signoff FORCE
+.PHONY: all synth synth-units floorplan early-ir feed-points place early check-floorplan ci picture signoff FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -99,6 +99,26 @@ $(BUILD)/pdn/early_ir.log: $(BUILD)/pdn/$(DESIGN).odb flow/early_ir.tcl signoff/
 
 early-ir: $(BUILD)/pdn/early_ir.log
 
+# The feed points of the sign-off configuration follow the grid and its
+# bump sites. The rule fails while the committed ones differ from the
+# grid, and make feed-points writes them into the configuration.
+FEED_GRID := $(BUILD)/pdn/feed_points.grid
+
+$(FEED_GRID): $(BUILD)/pdn/$(DESIGN).odb scripts/feed_points.tcl
+	FEED_DESIGN=$< FEED_OUT=$@.new $(OPENROAD) scripts/feed_points.tcl > $(@D)/feed_points.log 2>&1 || { tail -5 $(@D)/feed_points.log; exit 1; }
+	mv $@.new $@
+
+$(BUILD)/pdn/feed_points.ok: $(FEED_GRID) scripts/feed_points.py signoff/$(DESIGN).toml
+	cp signoff/$(DESIGN).toml $(@D)/feed_points.toml
+	python3 scripts/feed_points.py $(FEED_GRID) $(@D)/feed_points.toml
+	@cmp -s $(@D)/feed_points.toml signoff/$(DESIGN).toml || { \
+	    echo "FAIL feed points of signoff/$(DESIGN).toml differ from the grid (make feed-points writes them)"; \
+	    diff signoff/$(DESIGN).toml $(@D)/feed_points.toml | head -6; exit 1; }
+	touch $@
+
+feed-points: $(FEED_GRID) scripts/feed_points.py
+	python3 scripts/feed_points.py $(FEED_GRID) signoff/$(DESIGN).toml
+
 floorplan: $(BUILD)/pdn/$(DESIGN).odb
 
 # ==============================================================
@@ -157,7 +177,7 @@ ci:
 
 # The stages themselves are in flow/backend.mk. The whole sign-off run
 # reads the final views, then the own checks run on the same views.
-signoff: final early-ir
+signoff: final early-ir $(BUILD)/pdn/feed_points.ok
 	$(SIGNOFF) --out $(BUILD)/signoff/full
 	$(MAKE) --no-print-directory -k checks shift-hops CHECK_SPEF=$(BUILD)/final/$(DESIGN).spef
 	$(MAKE) --no-print-directory -j4 macro-timing

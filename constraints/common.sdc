@@ -26,14 +26,29 @@ set_clock_uncertainty -hold  8  [all_clocks]
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late  1.05 -cell_delay -net_delay
 
-# The SRAM views are typical only, so their delays carry 10% and their
-# setup and hold times grow by 10%. The timer scales a setup time by the
-# late factor and a hold time by the early one, so both checks take 1.10.
+# The SRAM views are typical only. At SS and FF their delays and their
+# setup and hold times are scaled as the kit's standard cells on the macro
+# paths scale from TT, and carry 10% on top. A scaling that would ease a
+# check is not taken, so no factor is milder than the typical view with
+# 10%. The timer scales a setup time by the late check factor and a hold
+# time by the early one. A session without a sign-off corner (the flow's,
+# with both corners loaded) takes the harder factor of the two.
+set macro_corner [expr {[info exists ::env(SIGNOFF_CORNER)] ? $::env(SIGNOFF_CORNER) : "both"}]
+#                      late    early   setup   hold
+set macro_derates [dict create \
+    SS   {1.626   0.900   1.940   1.502} \
+    TT   {1.100   0.900   1.100   1.100} \
+    FF   {1.100   0.623   1.100   2.440} \
+    both {1.626   0.623   1.940   2.440}]
+if {![dict exists $macro_derates $macro_corner]} {
+    error "common.sdc: no macro derates for corner $macro_corner"
+}
+lassign [dict get $macro_derates $macro_corner] macro_late macro_early macro_setup macro_hold
 foreach macro {fakeram7_64x256 fakeram7_64x21 fakeregfile_64x64} {
-    set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
-    set_timing_derate -late  1.10 -cell_delay [get_lib_cells */$macro]
-    set_timing_derate -early 1.10 -cell_check [get_lib_cells */$macro]
-    set_timing_derate -late  1.10 -cell_check [get_lib_cells */$macro]
+    set_timing_derate -early $macro_early -cell_delay [get_lib_cells */$macro]
+    set_timing_derate -late  $macro_late  -cell_delay [get_lib_cells */$macro]
+    set_timing_derate -early $macro_hold  -cell_check [get_lib_cells */$macro]
+    set_timing_derate -late  $macro_setup -cell_check [get_lib_cells */$macro]
 }
 
 # ==============================================================

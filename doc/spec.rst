@@ -837,13 +837,38 @@ driven by BUFx4_ASAP7_75t_R and loaded with 10 fF.
 11.3 Memories
 -------------
 
-The SRAM views are typical only (0.7 V, 25 C) and serve both corners.
-The block is closed against them with 10% added to the macros' delays
-and to their setup and hold times. The timing that replacement memories
-must meet at SS and FF, and the slack that the block would have if the
-memories scaled from TT as the kit's standard cells do, are given in the
-Didgeridoo-RU integration notes, section 10. Closing at that scaled
-timing is the work of release 1.1, whose RTL may change.
+The SRAM views are typical only (0.7 V, 25 C). At SS and FF the block
+is closed against the view scaled as the kit's standard cells on the
+macro paths scale from TT, with 10% on top. The ratios were measured by
+``make macro-timing`` on the final database of release 1.0.1 (the 90th
+percentile of the cell arcs, and the 10th for the faster delay at FF).
+A ratio that would ease a check is not taken, so no factor is milder
+than the typical view with 10%. The mode constraints apply the factors
+in the table below as derates on the macro cells.
+
+======  =============  =============  =============  =============
+Corner  Delay, late    Delay, early   Setup time     Hold time
+======  =============  =============  =============  =============
+SS      1.478 x 1.1    0.90           1.764 x 1.1    1.365 x 1.1
+TT      1.10           0.90           1.10           1.10
+FF      1.10           0.692 x 0.9    1.10           2.218 x 1.1
+======  =============  =============  =============  =============
+
+The flow times both corners in one session and takes the harder
+factor of each column. For the kit's views (clock to data 218 ps,
+setup and hold 50 ps) this gives the timing below, which replacement
+memories must meet.
+
+============================  ========  ========
+Parameter                     SS        FF
+============================  ========  ========
+Clock to read data, latest    354.5 ps  239.8 ps
+Clock to read data, earliest  196.2 ps  135.8 ps
+Setup time, largest           97.0 ps   55.0 ps
+Hold time, largest            75.1 ps   122.0 ps
+============================  ========  ========
+
+These figures rest on the typical SRAM views and are estimates.
 
 12. Verification
 ================

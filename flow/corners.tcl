@@ -51,7 +51,10 @@ proc set_parasitics {} {
 # ==============================================================
 
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DLL*}
-set hold_cells     {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# The RVT HB4xp67 comes last, as the longest delay of one cell, so that
+# the long shift hops between gated branches take fewer hold cells.
+set hold_cells     {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+                    HB4xp67_ASAP7_75t_R}
 
 # ==============================================================
 # Reports

@@ -28,6 +28,7 @@ foreach macro $macros {
 }
 
 read_db build/pdn/$design.odb
+set ::env(SIGNOFF_CORNER) TT
 read_sdc constraints/func.sdc
 source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10

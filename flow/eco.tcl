@@ -205,7 +205,7 @@ dict for {endpoint need} $needs {
     # u_reload.rld_last gave +34 ps at FF for a need of 21 ps, and cost
     # the 80 ps at SS by which that endpoint then missed setup by 1 ps.
     if {$cells > 0 && ![llength $short]} {
-        foreach smaller [lrange $hold_cells 0 end-1] {
+        foreach smaller [lrange $hold_cells 0 [lsearch -exact $hold_cells $hold_cell]-1] {
             replace_cell $last $smaller
             if {![llength [short_corners $target $need $start]]} break
             replace_cell $last $hold_cell

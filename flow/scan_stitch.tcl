@@ -14,7 +14,10 @@ set lockup       [$db findMaster DLLx1_ASAP7_75t_L]
 
 # The tree is the clock multiplexer that the CLK pin reaches back through
 # clock gates, buffers and inverters: u_clkmux (core) or u_pclk_mux (APB).
+# The branch is the nearest clock gate on the way, or the tree itself for
+# a free-running flop.
 proc clock_root {iterm} {
+    set branch ""
     while {1} {
         set net [$iterm getNet]
         if {$net eq "NULL"} { return "" }
@@ -25,10 +28,11 @@ proc clock_root {iterm} {
         if {$driver eq ""} { return "" }
         set inst [$driver getInst]
         set name [$inst getName]
-        if {[string match u_clkmux.* $name]}   { return core }
-        if {[string match u_pclk_mux.* $name]} { return apb }
+        if {[string match u_clkmux.* $name]}   { return [list core [expr {$branch eq "" ? "core" : $branch}]] }
+        if {[string match u_pclk_mux.* $name]} { return [list apb [expr {$branch eq "" ? "apb" : $branch}]] }
         set master [[$inst getMaster] getName]
         if {[string match ICG* $master]} {
+            if {$branch eq ""} { set branch $name }
             set iterm [$inst findITerm CLK]
         } elseif {[regexp {^(BUF|INV|HB)} $master]} {
             set iterm [$inst findITerm A]
@@ -41,12 +45,12 @@ proc clock_root {iterm} {
 set flops(core) {}
 set flops(apb)  {}
 foreach inst [scan_flops $block] {
-    set tree [clock_root [$inst findITerm CLK]]
+    lassign [clock_root [$inst findITerm CLK]] tree branch
     if {$tree eq ""} {
         utl::error FLW 20 "scan flop [$inst getName] is on neither the core nor the APB tree"
     }
     lassign [$inst getLocation] x y
-    lappend flops($tree) [list $inst $x $y]
+    lappend flops($tree) [list $inst $x $y $branch]
 }
 set total [expr {[llength $flops(core)] + [llength $flops(apb)]}]
 puts "Scan flops: [llength $flops(core)] on the core tree, [llength $flops(apb)] on the APB tree"
@@ -57,10 +61,39 @@ puts "Scan flops: [llength $flops(core)] on the core tree, [llength $flops(apb)]
 
 # Lengths differ by one at most. The APB flops, all near the west edge,
 # open the first chain, and the core flops follow in bands of rising y.
+# A gated branch is kept together in the band of its centre, so that a
+# chain crosses between branches, whose clocks arrive apart in shift, only
+# where it must.
 set size     [expr {$total / $chain_count}]
 set longer   [expr {$total % $chain_count}]
 set apb      [lsort -integer -index 2 [lsort -integer -index 1 $flops(apb)]]
-set core     [lsort -integer -index 2 $flops(core)]
+
+proc centre {members index} {
+    set sum 0
+    foreach member $members { incr sum [lindex $member $index] }
+    expr {$sum / [llength $members]}
+}
+set groups {}
+foreach member $flops(core) {
+    set branch [lindex $member 3]
+    if {$branch eq "core"} {
+        lappend groups [list [lindex $member 1] [lindex $member 2] [list $member]]
+    } else {
+        dict lappend gated $branch $member
+    }
+}
+if {[info exists gated]} {
+    dict for {branch members} $gated {
+        lappend groups [list [centre $members 1] [centre $members 2] $members]
+    }
+}
+set core {}
+foreach group [lsort -integer -index 1 $groups] {
+    foreach member [lsort -integer -index 1 [lindex $group 2]] {
+        lappend core [concat $member [list [lindex $group 0] [lindex $group 1]]]
+    }
+}
+puts "Core scan flops in [llength $groups] groups, [expr {[info exists gated] ? [dict size $gated] : 0}] of them gated branches"
 
 foreach member $apb { set on_apb([lindex $member 0]) 1 }
 
@@ -80,15 +113,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
 
     # Each part runs east along its lower half and back west along its upper
-    # half, so the chain starts and ends near the west edge pins.
+    # half, so the chain starts and ends near the west edge pins. Core flops
+    # go by the centre of their group and stay in the group's order.
     set order {}
-    foreach part [list $own_apb $own_core] {
-        set part  [lsort -integer -index 2 $part]
-        set half  [expr {[llength $part] / 2}]
-        set lower [lsort -integer -index 1 [lrange $part 0 [expr {$half - 1}]]]
-        set upper [lsort -integer -decreasing -index 1 [lrange $part $half end]]
-        foreach member [concat $lower $upper] { lappend order [lindex $member 0] }
-    }
+    set part  [lsort -integer -index 2 $own_apb]
+    set half  [expr {[llength $part] / 2}]
+    set lower [lsort -integer -index 1 [lrange $part 0 [expr {$half - 1}]]]
+    set upper [lsort -integer -decreasing -index 1 [lrange $part $half end]]
+    foreach member [concat $lower $upper] { lappend order [lindex $member 0] }
+    set part  [lsort -integer -index 5 $own_core]
+    set half  [expr {[llength $part] / 2}]
+    set lower [lsort -integer -index 4 [lrange $part 0 [expr {$half - 1}]]]
+    set upper [lsort -integer -decreasing -index 4 [lrange $part $half end]]
+    foreach member [concat $lower $upper] { lappend order [lindex $member 0] }
     set chains($chain) $order
     set chain_apb($chain) [llength $own_apb]
 }

@@ -51,6 +51,7 @@ proc set_driving_cell {args} {
     set ports [lmap port [lindex $args end] { expr {[get_full_name $port] in $names ? $port : [continue]} }]
     budget_driving_cell {*}[lrange $args 0 end-1] $ports
 }
+set ::env(SIGNOFF_CORNER) $corner
 read_sdc constraints/func.sdc
 rename set_driving_cell {}
 rename budget_driving_cell set_driving_cell

@@ -97,6 +97,7 @@ if {$stage eq "flat"} {
     read_db $build/final/$design.odb
     read_spef $spef
     set ::clock_tree_built 1
+    set ::env(SIGNOFF_CORNER) $corner
     read_sdc constraints/func.sdc
     set_propagated_clock [all_clocks]
     read_spef $spef

@@ -57,6 +57,7 @@ proc load_corner {corner sdc} {
     read_db $::env(MACRO_DB)
     read_spef $spef
     set ::clock_tree_built 1
+    set ::env(SIGNOFF_CORNER) $corner
     read_sdc $sdc
     set_propagated_clock [all_clocks]
     read_spef $spef
@@ -346,9 +347,16 @@ if {$step eq "arcs"} {
 
     foreach state {view scaled} {
 
-        # Scaled: each macro arc takes its view value times the ratio, and
-        # the derates of the SDC stay on top of it.
+        # View: the SDC's own corner factors. Scaled: each macro arc takes
+        # its view value times this database's ratio, with 10% on top, as a
+        # check of the factors that the SDC carries.
         if {$state eq "scaled"} {
+            foreach macro [lsort -unique [dict values $macros]] {
+                set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
+                set_timing_derate -late  1.10 -cell_delay [get_lib_cells */$macro]
+                set_timing_derate -early 1.10 -cell_check [get_lib_cells */$macro]
+                set_timing_derate -late  1.10 -cell_check [get_lib_cells */$macro]
+            }
             dict for {name master} $macros {
                 foreach edge [edges_of [get_cells $name]] {
                     set role [$edge role]

@@ -75,6 +75,7 @@ set_case_analysis 1 [get_ports test_mode]
 set core_clock clk
 set apb_clock  tck
 set test_pins  free
+set ::env(SIGNOFF_CORNER) $corner
 read_sdc constraints/common.sdc
 set_propagated_clock [all_clocks]
 

@@ -42,6 +42,7 @@ foreach macro $macros {
 read_db $::env(SDF_DESIGN)
 read_spef $::env(SDF_SPEF)
 set ::clock_tree_built 1
+set ::env(SIGNOFF_CORNER) $corner
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(SDF_SPEF)
