@@ -168,33 +168,24 @@ module ru_apb #(
       wait_count  <= 4'd0;
       pready_q    <= 1'b0;
       pslverr_q   <= 1'b0;
-      prdata_q    <= 32'd0;
       local_write <= 1'b0;
       req         <= 1'b0;
-      req_write   <= 1'b0;
-      req_index   <= 4'd0;
-      req_wdata   <= 26'd0;
     end else begin
       case (apb_state)
         APB_IDLE: begin
           if (psel) begin
             wait_count  <= 4'd0;
             local_write <= pwrite && local_hit;
-            req_write   <= pwrite;
-            req_index   <= word[3:0];
-            req_wdata   <= {pwdata[31], pwdata[24:0]};
             if (local_hit) begin
               apb_state <= APB_RESPOND;
               pready_q  <= 1'b1;
               pslverr_q <= 1'b0;
-              prdata_q  <= pwrite ? 32'd0 : local_rdata;
             end else if (core_hit && core_up_apb) begin
               apb_state <= APB_LAUNCH;
             end else begin
               apb_state <= APB_RESPOND;
               pready_q  <= 1'b1;
               pslverr_q <= 1'b1;
-              prdata_q  <= 32'd0;
             end
           end
         end
@@ -205,7 +196,6 @@ module ru_apb #(
             apb_state <= APB_RESPOND;
             pready_q  <= 1'b1;
             pslverr_q <= 1'b1;
-            prdata_q  <= 32'd0;
           end else if (!ack_apb) begin
             apb_state <= APB_WAIT;
             req       <= 1'b1;
@@ -219,13 +209,11 @@ module ru_apb #(
             req       <= 1'b0;
             pready_q  <= 1'b1;
             pslverr_q <= 1'b1;
-            prdata_q  <= 32'd0;
           end else if (ack_apb) begin
             apb_state <= APB_RESPOND;
             req       <= 1'b0;
             pready_q  <= 1'b1;
             pslverr_q <= core_error;
-            prdata_q  <= (req_write || core_error) ? 32'd0 : core_rdata;
           end
         end
 
@@ -236,6 +224,38 @@ module ru_apb #(
           local_write <= 1'b0;
         end
       endcase
+    end
+  end
+
+  // Request fields and read data have load conditions of their own, and
+  // the APB reset is one of them. Clock gating leaves out a flop whose
+  // reset overrides its enable, so the reset is folded into the enable.
+  wire idle_select  = (apb_state == APB_IDLE) && psel;
+  wire core_launch  = !local_hit && core_hit && core_up_apb;
+  wire core_give_up = !core_up_apb || wait_count == TIMEOUT;
+  wire core_answer  = (apb_state == APB_WAIT) && !core_give_up && ack_apb;
+  wire read_local   = idle_select && local_hit && !pwrite;
+  wire read_core    = core_answer && !req_write && !core_error;
+  wire respond      = (idle_select && !core_launch)
+                   || (apb_state == APB_LAUNCH && core_give_up)
+                   || (apb_state == APB_WAIT && (core_give_up || ack_apb));
+
+  always @(posedge pclk) begin
+    if (!presetn || idle_select) begin
+      req_write <= presetn && pwrite;
+      req_index <= {4{presetn}} & word[3:0];
+      req_wdata <= {26{presetn}} & {pwdata[31], pwdata[24:0]};
+    end
+  end
+
+  always @(posedge pclk) begin
+    if (!presetn || respond) begin
+      if (presetn && read_local)
+        prdata_q <= local_rdata;
+      else if (presetn && read_core)
+        prdata_q <= core_rdata;
+      else
+        prdata_q <= 32'd0;
     end
   end
 
@@ -423,24 +443,49 @@ module ru_apb #(
   wire clear_recovery = core_write && req_index == CORE_RECOVERY;
   wire write_inject   = core_write && req_index == CORE_INJECT;
 
+  // A count loads only on an event, a clear or the reset, each of which
+  // is one gated group. The reset is part of the load as in the APB half.
+  wire load_ce        = !rst_n || clear_ce       || (|ce_q);
+  wire load_ue        = !rst_n || clear_ue       || (|ue_q);
+  wire load_parity    = !rst_n || clear_link     || parity_q;
+  wire load_sequence  = !rst_n || clear_link     || sequence_q;
+  wire load_protocol  = !rst_n || clear_protocol || protocol_q;
+  wire load_recovery0 = !rst_n || clear_recovery || refetch_q[0];
+  wire load_recovery1 = !rst_n || clear_recovery || refetch_q[1];
+
   always @(posedge clk) begin
-    if (!rst_n) begin
-      ce_count        <= 16'd0;
-      ue_count        <= 16'd0;
-      parity_count    <= 16'd0;
-      sequence_count  <= 16'd0;
-      protocol_count  <= 16'd0;
-      recovery_count0 <= 16'd0;
-      recovery_count1 <= 16'd0;
-    end else begin
-      ce_count        <= saturate_add(clear_ce       ? 16'd0 : ce_count,        count_ones(ce_q));
-      ue_count        <= saturate_add(clear_ue       ? 16'd0 : ue_count,        count_ones(ue_q));
-      parity_count    <= saturate_add(clear_link     ? 16'd0 : parity_count,    {3'd0, parity_q});
-      sequence_count  <= saturate_add(clear_link     ? 16'd0 : sequence_count,  {3'd0, sequence_q});
-      protocol_count  <= saturate_add(clear_protocol ? 16'd0 : protocol_count,  {3'd0, protocol_q});
-      recovery_count0 <= saturate_add(clear_recovery ? 16'd0 : recovery_count0, {3'd0, refetch_q[0]});
-      recovery_count1 <= saturate_add(clear_recovery ? 16'd0 : recovery_count1, {3'd0, refetch_q[1]});
-    end
+    if (load_ce)
+      ce_count <= {16{rst_n}} & saturate_add(clear_ce ? 16'd0 : ce_count, count_ones(ce_q));
+  end
+
+  always @(posedge clk) begin
+    if (load_ue)
+      ue_count <= {16{rst_n}} & saturate_add(clear_ue ? 16'd0 : ue_count, count_ones(ue_q));
+  end
+
+  always @(posedge clk) begin
+    if (load_parity)
+      parity_count <= {16{rst_n}} & saturate_add(clear_link ? 16'd0 : parity_count, {3'd0, parity_q});
+  end
+
+  always @(posedge clk) begin
+    if (load_sequence)
+      sequence_count <= {16{rst_n}} & saturate_add(clear_link ? 16'd0 : sequence_count, {3'd0, sequence_q});
+  end
+
+  always @(posedge clk) begin
+    if (load_protocol)
+      protocol_count <= {16{rst_n}} & saturate_add(clear_protocol ? 16'd0 : protocol_count, {3'd0, protocol_q});
+  end
+
+  always @(posedge clk) begin
+    if (load_recovery0)
+      recovery_count0 <= {16{rst_n}} & saturate_add(clear_recovery ? 16'd0 : recovery_count0, {3'd0, refetch_q[0]});
+  end
+
+  always @(posedge clk) begin
+    if (load_recovery1)
+      recovery_count1 <= {16{rst_n}} & saturate_add(clear_recovery ? 16'd0 : recovery_count1, {3'd0, refetch_q[1]});
   end
 
   // ============================================================
@@ -499,25 +544,16 @@ module ru_apb #(
   reg [7:0] err_line;
   reg [8:0] err_syndrome;
 
+  // A clear and the reset both load zeros
+  wire log_take = rst_n && log_hit;
+
   always @(posedge clk) begin
-    if (!rst_n) begin
-      err_valid         <= 1'b0;
-      err_uncorrectable <= 1'b0;
-      err_half          <= 1'b0;
-      err_line          <= 8'd0;
-      err_syndrome      <= 9'd0;
-    end else if (log_hit) begin
-      err_valid         <= 1'b1;
-      err_uncorrectable <= log_uncorrectable;
-      err_half          <= log_half;
-      err_line          <= log_line;
-      err_syndrome      <= log_syndrome;
-    end else if (clear_log) begin
-      err_valid         <= 1'b0;
-      err_uncorrectable <= 1'b0;
-      err_half          <= 1'b0;
-      err_line          <= 8'd0;
-      err_syndrome      <= 9'd0;
+    if (!rst_n || log_hit || clear_log) begin
+      err_valid         <= log_take;
+      err_uncorrectable <= log_take && log_uncorrectable;
+      err_half          <= log_take && log_half;
+      err_line          <= {8{log_take}} & log_line;
+      err_syndrome      <= {9{log_take}} & log_syndrome;
     end
   end
 
@@ -532,19 +568,20 @@ module ru_apb #(
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      inject_armed  <= 1'b0;
-      inject_line   <= 8'd0;
-      inject_bit0   <= 8'd0;
-      inject_bit1   <= 8'd0;
-      inject_double <= 1'b0;
+      inject_armed <= 1'b0;
     end else if (write_inject) begin
-      inject_armed  <= req_wdata[25];
-      inject_line   <= req_wdata[7:0];
-      inject_bit0   <= req_wdata[15:8];
-      inject_bit1   <= req_wdata[23:16];
-      inject_double <= req_wdata[24];
+      inject_armed <= req_wdata[25];
     end else if (inj_done) begin
-      inject_armed  <= 1'b0;
+      inject_armed <= 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n || write_inject) begin
+      inject_line   <= {8{rst_n}} & req_wdata[7:0];
+      inject_bit0   <= {8{rst_n}} & req_wdata[15:8];
+      inject_bit1   <= {8{rst_n}} & req_wdata[23:16];
+      inject_double <= rst_n && req_wdata[24];
     end
   end
 

@@ -257,13 +257,13 @@ module ru_bank #(
         wire take_2 = write_2[word];
         wire take_1 = write_1[word] & ~write_2[word];
         wire take_0 = write_0[word] & ~write_1[word] & ~write_2[word];
-        wire hold   = ~(write_0[word] | write_1[word] | write_2[word]);
+        wire load   = write_0[word] | write_1[word] | write_2[word];
 
         always @(posedge clk) begin
-          data[64*word +: 64] <= ({64{take_2}} & enq_data[191:128])
-                               | ({64{take_1}} & enq_data[127:64])
-                               | ({64{take_0}} & enq_data[63:0])
-                               | ({64{hold}}   & data[64*word +: 64]);
+          if (load)
+            data[64*word +: 64] <= ({64{take_2}} & enq_data[191:128])
+                                 | ({64{take_1}} & enq_data[127:64])
+                                 | ({64{take_0}} & enq_data[63:0]);
         end
       end
 
@@ -569,18 +569,23 @@ module ru_bank #(
   // The write register holds until the next CME, because the update
   // behind it may still forward from it. An initialization row passes
   // through it as an all-zero line, which has all-zero check bits.
+  // The zeros are an AND under the load, not a reset, so that the line
+  // keeps its clock gate.
+  wire wr_load = init_write | cme_valid;
+  wire wr_take = cme_valid & ~init_write;
+
   always @(posedge clk) begin
-    if (init_write) begin
-      wr_row           <= init_row;
-      wr_data          <= {256{1'b0}};
-      wr_poison        <= 2'b00;
-      wr_check         <= {18{1'b0}};
-    end else if (cme_valid) begin
-      wr_row           <= cme_row;
+    if (wr_load) begin
+      wr_row           <= init_write ? init_row : cme_row;
+      wr_data          <= {256{~init_write}} & line_next;
+      wr_poison        <= {2{~init_write}} & poison_next;
+      wr_check         <= {18{~init_write}} & {check_high, check_low};
+    end
+  end
+
+  always @(posedge clk) begin
+    if (wr_take) begin
       wr_place         <= cme_place;
-      wr_data          <= line_next;
-      wr_poison        <= poison_next;
-      wr_check         <= {check_high, check_low};
       wr_syndrome      <= cme_syndrome;
       wr_inject_bit0   <= inj_bit0;
       wr_inject_bit1   <= inj_bit1;
