@@ -206,6 +206,7 @@ picture: scripts/gds_picture.py
 -include scripts/test_access.mk
 -include scripts/loc.mk
 -include scripts/sdf.mk
+-include scripts/clock_gates.mk
 
 # ==============================================================
 # Models
