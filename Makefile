@@ -207,6 +207,7 @@ picture: scripts/gds_picture.py
 -include scripts/loc.mk
 -include scripts/sdf.mk
 -include scripts/clock_gates.mk
+-include scripts/rtl_equiv.mk
 
 # ==============================================================
 # Models
