@@ -169,7 +169,7 @@ ci:
 	    $(MAKE) --no-print-directory place; layout=$$?; \
 	    wait $$function; checks=$$?; cat $(BUILD)/signoff/ci.log; \
 	    test $$layout -eq 0 && test $$checks -eq 0
-	$(MAKE) --no-print-directory early check-floorplan
+	$(MAKE) --no-print-directory early check-floorplan clock-gates
 
 # ==============================================================
 # Clock tree, routing and sign-off
@@ -179,7 +179,7 @@ ci:
 # reads the final views, then the own checks run on the same views.
 signoff: final early-ir $(BUILD)/pdn/feed_points.ok
 	$(SIGNOFF) --out $(BUILD)/signoff/full
-	$(MAKE) --no-print-directory -k checks shift-hops CHECK_SPEF=$(BUILD)/final/$(DESIGN).spef
+	$(MAKE) --no-print-directory -k checks shift-hops clock-gates rtl-equiv CHECK_SPEF=$(BUILD)/final/$(DESIGN).spef
 	$(MAKE) --no-print-directory -j4 macro-timing
 
 # ==============================================================

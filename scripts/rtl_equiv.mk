@@ -1,11 +1,12 @@
 # ==============================================================
 # rtl_equiv.mk  Changed RTL against the last release
 # ==============================================================
-# make rtl-equiv rtl-equiv-cases [EQUIV_RELEASE=tag]
+# make rtl-equiv rtl-equiv-cases [EQUIV_RELEASE=commit]
 
 BUILD         ?= build
 
-EQUIV_RELEASE ?= v1.0.1
+# Release 1.0.1, by commit, since a clone need not carry the tags
+EQUIV_RELEASE ?= 748e53b
 EQUIV_CHECK   := python3 scripts/rtl_equiv.py --release $(EQUIV_RELEASE)
 
 .PHONY: rtl-equiv rtl-equiv-cases

@@ -55,7 +55,7 @@ def run(command, **options):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--release", default="v1.0.1")
+    parser.add_argument("--release", default="748e53b")
     parser.add_argument("--patch", help="applied to the new RTL before the proof")
     parser.add_argument("--log", default="build/equiv")
     parser.add_argument("--only", action="append", default=[], help="NAME=VALUE that a parameter set must have")
