@@ -46,9 +46,16 @@ build was lost before its views and record were made.
 
 Release 1.1 (clock gating of the wide registers, area and power
 recovery, SRAM timing scaled to the corners in the constraints) is in
-progress on the branch release-1.1 and has not been through detailed
-routing; its breakdown of release 1.0 and its first trials are in
-runs/09-recovery.rst on that branch.
+progress on the main branch, whose RTL and constraints therefore differ
+from release 1.0.1 and are not signed off. The RTL now loads the bank's
+queue words, write register and the APB unit's holding registers under
+explicit enables, which synthesis maps to 90 functional clock gates in
+place of 11; `make rtl-equiv` proves each changed module sequentially
+equivalent to release 1.0.1, and `make clock-gates` checks the gates of
+the synthesized netlist. The mode constraints carry the corner-scaled
+SRAM timing of the block specification, section 11.3. The record of
+this work is runs/09-recovery.rst. Releases 1.0 and 1.0.1 are built
+from their tags.
 
 ## Targets and results
 
@@ -271,6 +278,8 @@ its check for the item it names.
 | `make macro-timing` | SRAM paths with the macro views scaled to the corners by the kit's cell ratios |
 | `make sdf-bist`, `make sdf-loc` | BIST on all 12 macros and launch-on-capture with SDF delays at SS and FF (hours) |
 | `make model` | the Murphi message and pipeline models |
+| `make clock-gates`, `make rtl-equiv` | clock gates of the synthesized netlist (gates, flops per gate, no hold multiplexer in a gated group), and sequential equivalence of each changed RTL module with release 1.0.1 |
+| `make feed-points` | the feed points of the sign-off configuration from the grid's M9 straps and bump sites |
 | `make picture` | the README picture |
 
 The flow reads run-time copies of the kit's sequential views, written
