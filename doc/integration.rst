@@ -373,30 +373,32 @@ notes complete the hand-off.
 10. Memory timing
 =================
 
-The kit provides one view of each SRAM, at 0.7 V and 25 C, and it
-serves both sign-off corners. The block is closed against that view
-with 10% added to the macros' delays and to their setup and hold
-times, at SS and at FF. The memories that replace the kit's must
-therefore meet the timing in the table below at each corner, which is
-the same for the three macro types.
+The kit provides one view of each SRAM, at 0.7 V and 25 C. From release
+1.1 on, the block is closed against that view scaled to each sign-off
+corner as the kit's standard cells on the macro paths scale from TT,
+with 10% on top (block specification, section 11.3). The memories that
+replace the kit's must therefore meet the timing in the table below at
+each corner, which is the same for the three macro types.
 
-===========================  ==========  ==========
-Parameter                    SS          FF
-===========================  ==========  ==========
-Clock to read data, latest   239.8 ps    239.8 ps
-Clock to read data, earliest 196.2 ps    196.2 ps
-Setup time, largest          55.0 ps     55.0 ps
-Hold time, largest           55.0 ps     55.0 ps
-===========================  ==========  ==========
+============================  ==========  ==========
+Parameter                     SS          FF
+============================  ==========  ==========
+Clock to read data, latest    354.5 ps    239.8 ps
+Clock to read data, earliest  196.2 ps    135.8 ps
+Setup time, largest           97.0 ps     55.0 ps
+Hold time, largest            75.1 ps     122.0 ps
+============================  ==========  ==========
 
-The kit's standard cells are 1.48 times slower at SS than at TT and
-0.69 times as slow at FF (the 90th and 10th percentiles of the cell
-arcs on the macro paths), and their setup and hold times change by up
-to 1.76 and 2.22 times. Memories that scaled the same way would leave
-the block with the slacks in the table below. This exposure was
-measured by ``make macro-timing`` on the final database of run 38
-(release 1.0.1). It rests on the kit's typical SRAM views and is an
-estimate.
+These figures rest on the kit's typical SRAM views and are estimates.
+``make macro-timing`` reports the slack of each macro path group with
+the factors of the constraints and, beside it, with the ratios measured
+on the database it reads.
+
+Release 1.0.1 was closed with 10% on the typical view at both corners
+(clock to data 239.8 ps latest and 196.2 ps earliest, setup and hold
+55.0 ps). Measured by ``make macro-timing`` on the final database of
+run 38, memories that scaled as the standard cells do would have left
+that release with the slacks in the table below.
 
 ==========================  ==============  ==============
 Paths                       SS setup        FF hold
@@ -408,11 +410,6 @@ Staging read                +625.7 ps       +63.4 ps
 BIST                        +55.1 ps        -53.4 ps
 ==========================  ==============  ==============
 
-The write paths into the macros miss hold at FF by up to 64 ps at this
-scaling, and the binding figure for a replacement memory is its hold
-time at FF. With the kit's views these paths meet hold by 3.0 ps. On
-the final database of run 28 (worst FF hold -56.4 ps at this scaling), a
-memory whose FF hold time exceeded 58 ps (64x21), 62 ps (two-port) or
-72 ps (64x256), derates included, was not covered; those bounds were
-not measured again on run 38.
+The write paths into the macros missed hold at FF by up to 64 ps at this
+scaling, which is the gap that release 1.1 closes.
 
