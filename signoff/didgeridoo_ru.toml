@@ -129,147 +129,144 @@ reason = "test_mode bypasses the reset synchronizers, and the tester holds every
 [power]
 mode = "func"
 sources.VDD = [
-    ["M9", 30.16, 12.36],
-    ["M9", 30.16, 22.36],
-    ["M9", 30.16, 32.36],
-    ["M9", 36.16, 12.36],
-    ["M9", 36.16, 22.36],
-    ["M9", 36.16, 32.36],
-    ["M9", 42.16, 12.36],
-    ["M9", 42.16, 22.36],
-    ["M9", 42.16, 32.36],
-    ["M9", 48.16, 12.36],
-    ["M9", 48.16, 22.36],
-    ["M9", 48.16, 32.36],
-    ["M9", 132.16, 12.36],
-    ["M9", 132.16, 22.36],
-    ["M9", 132.16, 32.36],
-    ["M9", 138.16, 12.36],
-    ["M9", 138.16, 22.36],
-    ["M9", 138.16, 32.36],
-    ["M9", 144.16, 12.36],
-    ["M9", 144.16, 22.36],
-    ["M9", 144.16, 32.36],
-    ["M9", 150.16, 12.36],
-    ["M9", 150.16, 22.36],
-    ["M9", 150.16, 32.36],
-    ["M9", 84.16, 62.36],
-    ["M9", 84.16, 72.36],
-    ["M9", 84.16, 82.36],
-    ["M9", 90.16, 62.36],
-    ["M9", 90.16, 72.36],
-    ["M9", 90.16, 82.36],
-    ["M9", 96.16, 62.36],
-    ["M9", 96.16, 72.36],
-    ["M9", 96.16, 82.36],
-    ["M9", 180.16, 62.36],
-    ["M9", 180.16, 72.36],
-    ["M9", 180.16, 82.36],
-    ["M9", 186.16, 62.36],
-    ["M9", 186.16, 72.36],
-    ["M9", 186.16, 82.36],
-    ["M9", 192.16, 62.36],
-    ["M9", 192.16, 72.36],
-    ["M9", 192.16, 82.36],
-    ["M9", 198.16, 62.36],
-    ["M9", 198.16, 72.36],
-    ["M9", 198.16, 82.36],
-    ["M9", 30.16, 112.36],
-    ["M9", 30.16, 122.36],
-    ["M9", 30.16, 132.36],
-    ["M9", 36.16, 112.36],
-    ["M9", 36.16, 122.36],
-    ["M9", 36.16, 132.36],
-    ["M9", 42.16, 112.36],
-    ["M9", 42.16, 122.36],
-    ["M9", 42.16, 132.36],
-    ["M9", 48.16, 112.36],
-    ["M9", 48.16, 122.36],
-    ["M9", 48.16, 132.36],
-    ["M9", 132.16, 112.36],
-    ["M9", 132.16, 122.36],
-    ["M9", 132.16, 132.36],
-    ["M9", 138.16, 112.36],
-    ["M9", 138.16, 122.36],
-    ["M9", 138.16, 132.36],
-    ["M9", 144.16, 112.36],
-    ["M9", 144.16, 122.36],
-    ["M9", 144.16, 132.36],
-    ["M9", 150.16, 112.36],
-    ["M9", 150.16, 122.36],
-    ["M9", 150.16, 132.36],
+    ["M9", 30.16, 11.28],
+    ["M9", 30.16, 21.28],
+    ["M9", 30.16, 31.28],
+    ["M9", 36.16, 11.28],
+    ["M9", 36.16, 21.28],
+    ["M9", 36.16, 31.28],
+    ["M9", 42.16, 11.28],
+    ["M9", 42.16, 21.28],
+    ["M9", 42.16, 31.28],
+    ["M9", 48.16, 11.28],
+    ["M9", 48.16, 21.28],
+    ["M9", 48.16, 31.28],
+    ["M9", 126.16, 11.28],
+    ["M9", 126.16, 21.28],
+    ["M9", 126.16, 31.28],
+    ["M9", 132.16, 11.28],
+    ["M9", 132.16, 21.28],
+    ["M9", 132.16, 31.28],
+    ["M9", 138.16, 11.28],
+    ["M9", 138.16, 21.28],
+    ["M9", 138.16, 31.28],
+    ["M9", 144.16, 11.28],
+    ["M9", 144.16, 21.28],
+    ["M9", 144.16, 31.28],
+    ["M9", 78.16, 61.28],
+    ["M9", 78.16, 71.28],
+    ["M9", 78.16, 81.28],
+    ["M9", 84.16, 61.28],
+    ["M9", 84.16, 71.28],
+    ["M9", 84.16, 81.28],
+    ["M9", 90.16, 61.28],
+    ["M9", 90.16, 71.28],
+    ["M9", 90.16, 81.28],
+    ["M9", 96.16, 61.28],
+    ["M9", 96.16, 71.28],
+    ["M9", 96.16, 81.28],
+    ["M9", 180.16, 61.28],
+    ["M9", 180.16, 71.28],
+    ["M9", 180.16, 81.28],
+    ["M9", 186.16, 61.28],
+    ["M9", 186.16, 71.28],
+    ["M9", 186.16, 81.28],
+    ["M9", 192.16, 61.28],
+    ["M9", 192.16, 71.28],
+    ["M9", 192.16, 81.28],
+    ["M9", 198.16, 61.28],
+    ["M9", 198.16, 71.28],
+    ["M9", 198.16, 81.28],
+    ["M9", 30.16, 111.28],
+    ["M9", 30.16, 121.28],
+    ["M9", 30.16, 131.28],
+    ["M9", 36.16, 111.28],
+    ["M9", 36.16, 121.28],
+    ["M9", 36.16, 131.28],
+    ["M9", 42.16, 111.28],
+    ["M9", 42.16, 121.28],
+    ["M9", 42.16, 131.28],
+    ["M9", 48.16, 111.28],
+    ["M9", 48.16, 121.28],
+    ["M9", 48.16, 131.28],
+    ["M9", 126.16, 111.28],
+    ["M9", 126.16, 121.28],
+    ["M9", 126.16, 131.28],
+    ["M9", 132.16, 111.28],
+    ["M9", 132.16, 121.28],
+    ["M9", 132.16, 131.28],
+    ["M9", 138.16, 111.28],
+    ["M9", 138.16, 121.28],
+    ["M9", 138.16, 131.28],
+    ["M9", 144.16, 111.28],
+    ["M9", 144.16, 121.28],
+    ["M9", 144.16, 131.28],
 ]
 sources.VSS = [
-    ["M9", 81.16, 12.36],
-    ["M9", 81.16, 22.36],
-    ["M9", 81.16, 32.36],
-    ["M9", 87.16, 12.36],
-    ["M9", 87.16, 22.36],
-    ["M9", 87.16, 32.36],
-    ["M9", 93.16, 12.36],
-    ["M9", 93.16, 22.36],
-    ["M9", 93.16, 32.36],
-    ["M9", 99.16, 12.36],
-    ["M9", 99.16, 22.36],
-    ["M9", 99.16, 32.36],
-    ["M9", 183.16, 12.36],
-    ["M9", 183.16, 22.36],
-    ["M9", 183.16, 32.36],
-    ["M9", 189.16, 12.36],
-    ["M9", 189.16, 22.36],
-    ["M9", 189.16, 32.36],
-    ["M9", 195.16, 12.36],
-    ["M9", 195.16, 22.36],
-    ["M9", 195.16, 32.36],
-    ["M9", 201.16, 12.36],
-    ["M9", 201.16, 22.36],
-    ["M9", 201.16, 32.36],
-    ["M9", 33.16, 62.36],
-    ["M9", 33.16, 72.36],
-    ["M9", 33.16, 82.36],
-    ["M9", 39.16, 62.36],
-    ["M9", 39.16, 72.36],
-    ["M9", 39.16, 82.36],
-    ["M9", 45.16, 62.36],
-    ["M9", 45.16, 72.36],
-    ["M9", 45.16, 82.36],
-    ["M9", 51.16, 62.36],
-    ["M9", 51.16, 72.36],
-    ["M9", 51.16, 82.36],
-    ["M9", 129.16, 62.36],
-    ["M9", 129.16, 72.36],
-    ["M9", 129.16, 82.36],
-    ["M9", 135.16, 62.36],
-    ["M9", 135.16, 72.36],
-    ["M9", 135.16, 82.36],
-    ["M9", 141.16, 62.36],
-    ["M9", 141.16, 72.36],
-    ["M9", 141.16, 82.36],
-    ["M9", 147.16, 62.36],
-    ["M9", 147.16, 72.36],
-    ["M9", 147.16, 82.36],
-    ["M9", 81.16, 112.36],
-    ["M9", 81.16, 122.36],
-    ["M9", 81.16, 132.36],
-    ["M9", 87.16, 112.36],
-    ["M9", 87.16, 122.36],
-    ["M9", 87.16, 132.36],
-    ["M9", 93.16, 112.36],
-    ["M9", 93.16, 122.36],
-    ["M9", 93.16, 132.36],
-    ["M9", 99.16, 112.36],
-    ["M9", 99.16, 122.36],
-    ["M9", 99.16, 132.36],
-    ["M9", 183.16, 112.36],
-    ["M9", 183.16, 122.36],
-    ["M9", 183.16, 132.36],
-    ["M9", 189.16, 112.36],
-    ["M9", 189.16, 122.36],
-    ["M9", 189.16, 132.36],
-    ["M9", 195.16, 112.36],
-    ["M9", 195.16, 122.36],
-    ["M9", 195.16, 132.36],
-    ["M9", 201.16, 112.36],
-    ["M9", 201.16, 122.36],
-    ["M9", 201.16, 132.36],
+    ["M9", 81.16, 11.28],
+    ["M9", 81.16, 21.28],
+    ["M9", 81.16, 31.28],
+    ["M9", 87.16, 11.28],
+    ["M9", 87.16, 21.28],
+    ["M9", 87.16, 31.28],
+    ["M9", 93.16, 11.28],
+    ["M9", 93.16, 21.28],
+    ["M9", 93.16, 31.28],
+    ["M9", 177.16, 11.28],
+    ["M9", 177.16, 21.28],
+    ["M9", 177.16, 31.28],
+    ["M9", 183.16, 11.28],
+    ["M9", 183.16, 21.28],
+    ["M9", 183.16, 31.28],
+    ["M9", 189.16, 11.28],
+    ["M9", 189.16, 21.28],
+    ["M9", 189.16, 31.28],
+    ["M9", 195.16, 11.28],
+    ["M9", 195.16, 21.28],
+    ["M9", 195.16, 31.28],
+    ["M9", 27.16, 61.28],
+    ["M9", 27.16, 71.28],
+    ["M9", 27.16, 81.28],
+    ["M9", 33.16, 61.28],
+    ["M9", 33.16, 71.28],
+    ["M9", 33.16, 81.28],
+    ["M9", 39.16, 61.28],
+    ["M9", 39.16, 71.28],
+    ["M9", 39.16, 81.28],
+    ["M9", 45.16, 61.28],
+    ["M9", 45.16, 71.28],
+    ["M9", 45.16, 81.28],
+    ["M9", 129.16, 61.28],
+    ["M9", 129.16, 71.28],
+    ["M9", 129.16, 81.28],
+    ["M9", 135.16, 61.28],
+    ["M9", 135.16, 71.28],
+    ["M9", 135.16, 81.28],
+    ["M9", 141.16, 61.28],
+    ["M9", 141.16, 71.28],
+    ["M9", 141.16, 81.28],
+    ["M9", 147.16, 61.28],
+    ["M9", 147.16, 71.28],
+    ["M9", 147.16, 81.28],
+    ["M9", 81.16, 111.28],
+    ["M9", 81.16, 121.28],
+    ["M9", 81.16, 131.28],
+    ["M9", 87.16, 111.28],
+    ["M9", 87.16, 121.28],
+    ["M9", 87.16, 131.28],
+    ["M9", 93.16, 111.28],
+    ["M9", 93.16, 121.28],
+    ["M9", 93.16, 131.28],
+    ["M9", 177.16, 111.28],
+    ["M9", 177.16, 121.28],
+    ["M9", 177.16, 131.28],
+    ["M9", 183.16, 111.28],
+    ["M9", 183.16, 121.28],
+    ["M9", 183.16, 131.28],
+    ["M9", 189.16, 111.28],
+    ["M9", 189.16, 121.28],
+    ["M9", 189.16, 131.28],
+    ["M9", 195.16, 111.28],
+    ["M9", 195.16, 121.28],
+    ["M9", 195.16, 131.28],
 ]
