@@ -328,53 +328,6 @@ proc leaf_means {} {
 }
 
 # ==============================================================
-# Gate clocks ahead of their registers
-# ==============================================================
-
-# The tree builder clocks a gate as it clocks a register, so the gate's
-# registers arrive a gate delay and a buffer level later than the
-# free-running ones. With 90 gates the leaf balance below then lifted the
-# free-running leaves by 1,739 buffers, to 630 ps. Each gate's clock pin
-# is hung instead on the free-running tree net that leads the free
-# registers' mean by the gate's own branch delay.
-proc free_register_mean {} {
-    set sum   0.0
-    set count 0
-    foreach leaf [leaf_nets] {
-        lassign $leaf net pins
-        if {![string match *core_clk* [$net getName]]} continue
-        foreach pin $pins {
-            set latency [latency_at $pin slow]
-            if {$latency ne ""} { set sum [expr {$sum + $latency}]; incr count }
-        }
-    }
-    return [expr {$count ? $sum / $count : ""}]
-}
-
-# The arrivals are read from a timed graph
-report_checks -path_delay max -group_path_count 1 > /dev/null
-set free_mean [free_register_mean]
-if {$free_mean eq ""} { utl::error FLW 30 "no free-running core register found" }
-set taps  [tree_taps]
-set moved 0
-foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]] || [$inst getName] eq "u_clkgate.u_icg"} continue
-    set clock [$inst findITerm CLK]
-    if {[$clock getNet] eq "NULL" || ![string match *core_clk* [[$clock getNet] getName]]} continue
-    set mean [gate_mean $inst slow]
-    set at   [latency_at [$inst getName]/CLK slow]
-    if {$mean eq "" || $at eq ""} continue
-    set target [expr {$free_mean - ($mean - $at)}]
-    if {$at - $target < 15.0} continue
-    lassign [hang_clock_pin $clock $target $taps] net latency
-    puts [format "Gate %-18s branch %5.1f ps, clock pin %5.1f ps, target %5.1f, hung at %5.1f on %s" \
-        [$inst getName] [expr {$mean - $at}] $at $target $latency [$net getName]]
-    incr moved
-}
-estimate_parasitics -placement
-puts [format "Gate clocks: %d gates hung ahead, free-running registers at %.1f ps" $moved $free_mean]
-
-# ==============================================================
 # Leaf balance
 # ==============================================================
 
