@@ -51,9 +51,9 @@ Checkpoint                   2 threads x 128 lines x 256 bits
 Banks (``NUM_BANKS``)        4
 Staging                      64 windows
 Line updates                 2 a cycle
-Cells                        74,854 after synthesis (section 13)
+Cells                        65,274 after synthesis (section 13)
 Macros                       12
-Core                         225.5 x 140.4 um at 56% utilization
+Core                         219.7 x 138.2 um at 56% utilization
 ===========================  ==========================================
 
 2. Units and memories
@@ -500,7 +500,7 @@ section 7.
 The core is sized from the flat synthesis of section 13 (``make
 synth``). Scan replacement follows the floorplan, so every scan
 candidate is counted at the area of its SDFH twin, which gives
-10,390 um2 of cells. The macro area at four banks is derived in the
+9,483 um2 of cells. The macro area at four banks is derived in the
 table below.
 
 ==================  =====  ============  =============
@@ -512,16 +512,16 @@ fakeram7_64x21      4      61.7          246.8
 All macros          12                   7,407.6
 ==================  =====  ============  =============
 
-Cells and macros take 17,798 um2. At the starting utilization of 56%
-the core needs 17,798 / 0.56 = 31,782 um2, and at 1.6:1 that is
-sqrt(31,782 x 1.6) = 225.5 um wide. The width is kept on the site
+Cells and macros take 16,891 um2. At the starting utilization of 56%
+the core needs 16,891 / 0.56 = 30,162 um2, and at 1.6:1 that is
+sqrt(30,162 x 1.6) = 219.7 um wide. The width is kept on the site
 grid, and the height is rounded to a whole number of eight-row steps
 (2.16 um), so the north edge, where the data macros stand, lies on the
-M4 pitch. The core is 225.504 x 140.40 um (31,661 um2, 1.61:1, 56.2%),
-which is 520 rows of 0.27 um. A margin of 2.16 um on each side gives a
-die of 229.8 x 144.7 um. At global placement after scan replacement
-(``make place``) the cells fill 60.9% of the area that the macros and
-tap cells leave free.
+M4 pitch. The core is 219.672 x 138.24 um (30,368 um2, 1.59:1, 55.6%),
+which is 512 rows of 0.27 um. A margin of 2.16 um on each side gives a
+die of 224.0 x 142.6 um (31,932 um2). Release 1.0.1, before the clock
+gating of release 1.1, had 10,390 um2 of cells, a core of 225.504 x
+140.40 um and a die of 33,260 um2.
 
 8.2 Macro placement
 -------------------
@@ -534,23 +534,23 @@ pitch (0.048 um), so the M4 pins of the macro lie on tracks.
 =======================  ======  =======  ======  ================================
 Macro                    Orient  x (um)   y (um)  Pins face
 =======================  ======  =======  ======  ================================
-Data, bank 0             MY      0.00     93.60   East, channel A
-Data, bank 1             R0      79.50    93.60   West, channel A
-Data, bank 2             MY      112.75   93.60   East, channel B
-Data, bank 3             R0      192.25   93.60   West, channel B
-Check, bank 0            MY      27.74    68.40   East, under channel A
-Check, bank 1            R0      79.50    68.40   West, under channel A
-Check, bank 2            MY      140.49   68.40   East, under channel B
-Check, bank 3            R0      192.25   68.40   West, under channel B
-Staging 0                R0      33.57    14.02   West, gather logic
-Staging 1                R0      83.57    14.02   West, gather logic
-Staging 2                R0      133.57   14.02   West, gather logic
-Staging 3                R0      183.57   14.02   West, gather logic
+Data, bank 0             MY      0.00     91.44   East, channel A
+Data, bank 1             R0      76.59    91.44   West, channel A
+Data, bank 2             MY      109.84   91.44   East, channel B
+Data, bank 3             R0      186.42   91.44   West, channel B
+Check, bank 0            MY      27.74    66.24   East, under channel A
+Check, bank 1            R0      76.59    66.24   West, under channel A
+Check, bank 2            MY      137.58   66.24   East, under channel B
+Check, bank 3            R0      186.42   66.24   West, under channel B
+Staging 0                R0      30.66    14.02   West, gather logic
+Staging 1                R0      80.66    14.02   West, gather logic
+Staging 2                R0      130.66   14.02   West, gather logic
+Staging 3                R0      180.66   14.02   West, gather logic
 =======================  ======  =======  ======  ================================
 
 The data macros stand in a row flush with the north edge. Banks 0 and 3
 are flush with the west and east edges, and banks 1 and 2 abut back to
-back at x = 112.75 um, where neither has pins. All macro pins are on M4
+back at x = 109.84 um, where neither has pins. All macro pins are on M4
 along one edge, with the read data at its lower end, next to the lanes.
 Each check macro lies 14 um below its data macro with its pins on the
 channel side. The staging macros stand 14 um above the south edge at a
@@ -563,8 +563,8 @@ so each row segment keeps room for its endcaps and well taps. Rows stop
 ----------------------------------
 
 The two channels take the width that the four data macros leave,
-(225.50 - 4 x 33.25) / 2 = 46.25 um each, over the 46.8 um of macro
-height, which is 2,165 um2 a channel. They hold only the pin-side
+(219.67 - 4 x 33.25) / 2 = 43.34 um each, over the 46.8 um of macro
+height, which is 2,028 um2 a channel. They hold only the pin-side
 registers, BIST multiplexers and hold buffers of their two banks. Each
 bank needs 264 such flops (256 write data, six address, chip enable and
 write enable), so a channel holds 528 SDFHx1 (about 190 um2) and as
@@ -604,11 +604,11 @@ TAP with ``tck``                West    5      M4          0.624
 ``test_mode`` and scan          West    34     M4          0.624
 ==============================  ======  =====  ==========  ==========
 
-The 510 south pins on 225.5 um leave 0.44 um a pin. They are placed at
+The 510 south pins on 219.7 um leave 0.43 um a pin. They are placed at
 eight M5 tracks (0.384 um), so the row spans 196 um. The completion
 group, with ``clk`` and ``rst_n``, ends at the middle of the edge, and
 the reload group starts there. The west pins must stay below the bank 0
-macro, which leaves 93.6 um. The 123 west pins are placed at 13 M4
+macro, which leaves 91.4 um. The 123 west pins are placed at 13 M4
 tracks (0.624 um), spanning 76 um from 1 um above the south-west
 corner. The order within each group is given in the Didgeridoo-RU
 integration notes, section 2.
@@ -629,19 +629,20 @@ bump's current. The feed points lie on M9.
 ---------
 
 One bump array at 50 um pitch feeds both rails in a checkerboard. By
-area the core holds about 31,661 / 2,500 = 12.7 bump sites, so about
+area the core holds about 30,368 / 2,500 = 12.1 bump sites, so about
 six for each rail. For the analysis of the block the rows of the array
 lie at the centre of the core and 50 um either side, and the columns
 at 25 and 75 um either side of the centre. This gives the 12 sites in
 the table below, measured from the lower-left corner of the core (x
-and y in um).
+and y in um). ``make feed-points`` writes the feed points of the
+sign-off configuration from these sites and the M9 straps of the grid.
 
 =========  =======  =======  =======  =======
-y \\ x      37.75    87.75    137.75   187.75
+y \\ x      34.84    84.84    134.84   184.84
 =========  =======  =======  =======  =======
-120.2      VDD      VSS      VDD      VSS
-70.2       VSS      VDD      VSS      VDD
-20.2       VDD      VSS      VDD      VSS
+119.12     VDD      VSS      VDD      VSS
+69.12      VSS      VDD      VSS      VDD
+19.12      VDD      VSS      VDD      VSS
 =========  =======  =======  =======  =======
 
 The pad footprint of a bump is taken as 25 x 25 um, centred on its

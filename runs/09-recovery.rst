@@ -1,0 +1,174 @@
+.. ==============================================================
+.. 09-recovery.rst  Runs 39 to 42, release 1.1 recovery
+.. ==============================================================
+
+==============================================================
+Runs 39 to 42: clock gating, area and power recovery
+==============================================================
+
+Release 1.0 holds 77,034 cells against the sizing estimate of about
+50,000, and its sign-off workload draws 68.4 mW at TT, of which register
+power is 10.0 mW and clock-tree power 5.9 mW (run 26). Run 01's sizing
+record found that every flop that holds its value does so through a
+multiplexer, and synthesis of 1.0 made 11 functional clock gates for
+10,252 flops. Release 1.1 writes the holding registers with explicit
+loads so that synthesis gates their clocks, and closes the block with
+the SRAM timing scaled to each corner. Runs 32 to 34 and 37 were earlier
+trials of this work whose build folders and records were lost with
+their machine, so the work was begun again from release 1.0.1.
+
+Run 39 rebuilds release 1.0.1 from a checkout of its tag on this
+machine, to measure the breakdown below. Runs 40 and 41 try release 1.1
+as far as global routing. Run 42 is the first whole run of release 1.1.
+
+1. Breakdown of release 1.0.1
+=============================
+
+BREAKDOWN
+
+2. Registers that hold their value
+==================================
+
+The register groups wider than 16 flops are listed in the table below
+with their load condition and the share of clock cycles in which the
+sign-off workload loads them. The shares were measured by a monitor
+bound into the workload run of the testbench (3,896 core cycles after
+reset, 457 ``pclk`` cycles), outside the project files. In 1.0.1 the
+queue words and the bank's write register took their hold path through
+logic, and most APB registers kept a hold multiplexer because their
+reset overrides the enable, which synthesis does not gate.
+
+==================  ===============================  =====  =================================  ====================  ===========
+Unit                Register                         Flops  Load condition                     1.0.1 synthesis       Workload
+==================  ===============================  =====  =================================  ====================  ===========
+``ru_bank`` (each)  queue words, 16 x 64             1,024  a slot writes the word             AND-OR hold           0.019 a word
+``ru_bank`` (each)  ``wr_row``, data, poison, check  282    ``init_write`` or ``cme_valid``    hold multiplexer      0.341
+``ru_bank`` (each)  ``wr_place``, syndrome, inject   37     ``cme_valid``, no init row         clock gate            0.324
+``ru_reload``       four places, data and poison     1,032  a bank writes the place            clock gates           0.016 each
+``ru_reload``       ``rld_data``                     256    pop                                clock gate            0.066
+``ru_apb``          six event counters               96     event, clear or reset              hold by adding zero   0.0003
+``ru_apb``          error log                        20     log hit or clear                   hold multiplexer      0
+``ru_apb``          injection fields                 25     injection write                    hold multiplexer      0
+``ru_apb``          ``core_rdata``, ``core_error``   33     core access                        clock gate            0.0018
+``ru_apb``          ``prdata_q``                     32     each APB answer                    hold multiplexer      0.024 (pclk)
+``ru_apb``          request fields                   31     idle and ``psel``                  hold multiplexer      0.024 (pclk)
+==================  ===============================  =====  =================================  ====================  ===========
+
+Registers loaded every cycle (``cme_*``, ``win_data``, ``enq_*``, the
+SYN stage's line and syndrome) hold no value and are not gated. The
+staging entries of ``ru_stage`` hold 9 flops each, below the gate
+minimum of 16.
+
+Each group is now written with one load condition, and a reset is
+folded into that condition as a zero under the load, because yosys'
+``clockgate`` leaves out a flop whose reset overrides its enable. The
+queue words take one gate each, 16 gates of 64 flops a lane.
+
+========================  ==========  ==========
+Synthesis                 1.0.1       1.1
+========================  ==========  ==========
+Flops                     10,252      10,252
+Functional clock gates    11          90
+Gated flops               1,488       6,932
+Flops per gate            135.3       77.0
+Cells                     74,854      65,274
+Cell area (um2)           9,650.7     8,743.4
+========================  ==========  ==========
+
+``make rtl-equiv`` proves ``ru_apb`` (578 of 578 points) and ``ru_bank``
+(4,275 of 4,275 at each of the four lanes) sequentially equivalent to
+release 1.0.1, with the macros cut out and their outputs shared, and
+fails on its bad case (a queue word that ignores slot 0: 1,024 points
+unproven). ``make clock-gates`` finds 90 gates over 6,932 flops, at
+least 16 each, and no gated data group that feeds its own output back;
+on the 1.0.1 netlist it fails on the 4,096 queue word flops, and each of
+its two bad cases fails for its item. The function checks of sign-off
+(``--only lock,design,bench,coverage,mutants``) pass on the new RTL:
+eleven bench runs, 98.43% of lines and 95.52% of branches, 30 of 30
+mutants and 18 of 20 control mutants caught, 2,001 line updates per
+kcycle. The two control mutants that survive are on new APB lines.
+Mutant 107 loads an unchanged count once more and is equivalent, but
+sign-off's proof did not finish. Mutant 109 drives ``prdata`` to zero
+at the start of a core access instead of keeping the last read data;
+the testbench reads ``prdata`` only while ``pready`` is high, so it
+misses it. The testbench is locked, so this weakness stays listed. The
+Murphi models pass (1,004,112 and 129,590 states).
+
+3. SRAM timing at the corner
+============================
+
+The mode constraints now scale the SRAM view to each sign-off corner by
+the ratios that run 38 measured, with 10% on top (block specification,
+section 11.3). The flow's sessions time both corners at once, so they
+take the harder factor of each kind. ``signoff run --early`` on run
+39's placement passes ``sdc``, ``constrained`` and ``exceptions`` with
+the new factors; OpenSTA notes the hold factor of 2.44 as a derate
+above 2.0.
+
+4. Outline, chains and tree
+===========================
+
+The core follows the synthesized area at 56%: 219.672 x 138.24 um
+(55.6%) in place of 225.504 x 140.40 um, a die of 223.99 x 142.56 um
+(31,932 um2) in place of 33,260 um2. The bump sites move with the
+core's centre, and ``make feed-points`` wrote the 138 feed points of
+the new grid into the sign-off configuration; the rule behind it fails
+while the committed points differ from the grid, as it did on the first
+trial. The early IR check of run 40 reads 3.72% on VDD and 3.83% on VSS
+10 um or more from the clock multiplexer (5.40% and 5.77% at it), a
+pre-placement estimate on sign-off's power model.
+
+Scan stitching keeps each gated branch together in the band of its
+centre. Run 40 stitched 10,045 core and 100 APB flops in 3,282 groups,
+87 of them gated branches, into 16 chains of 634 and 635 flops with one
+lockup latch. The hold repair may now use the RVT HB4xp67, the longest
+delay of one cell.
+
+The tree stage is where release 1.1 has not yet recovered what the RTL
+gave. In run 40 the tree builder timed each gate's clock pin as a sink
+and built up to three buffer levels below it, then delayed the whole
+free-running register tree by a chain of six BUFx12 (about 150 ps) so
+that free and gated registers met. The leaf balance, which lifts every
+leaf more than 20 ps before the 97th percentile of the register
+arrivals, then added 1,739 BUFx12 and left the core registers at 603 to
+638 ps, past the 560 ps of insertion that the block specification,
+section 10, derives, where release 1.0.1 needed 181 buffers (run 39:
+500 to 561 ps). Run 41 tried the tree stage again on run 40's
+placement, each trial read at the leaf balance. The stopped trials give
+the arrivals before the lift, whose reference was already 600 ps or more.
+
+=====  ===============================================  ===========  =============  ==========
+Trial  Tree stage                                       Gates moved  Arrivals (ps)  Lift bufs
+=====  ===============================================  ===========  =============  ==========
+a      builder's balance (runs 39 and 40)               --           603 to 638     1,739
+b      a: each gate's clock pin hung on an earlier net  0            603 to 638     1,739
+c      no builder insertion delay, gates hung freely    87           426 to 606     stopped
+d      c, at most three gates on one tree net           87           424 to 624     stopped
+e      d, only nets with a pin within 30 um             82           373 to 631     stopped
+f      e, through one new buffer at each tree net       80           412 to 633     stopped
+g      a, gates cloned to at most 30 registers each     --           566 to 599     1,190
+h      g, no builder insertion delay                    --           530 to 569     1,465
+=====  ===============================================  ===========  =============  ==========
+
+In trial b no gate moved, because the builder's delay chain had already
+brought every gate's registers within 15 ps of the free mean. Without
+that chain the free registers came at 410 ps, but the gates with three
+buffer levels below them (143 to 190 ps from clock pin to registers)
+needed their clock at 220 to 270 ps, which only the
+trunk reaches, and the pins and wires of the moved gates loaded the
+trunk nets so that they came 57 ps later (trial e, 680 ps at the latest
+gated leaves). Cloning the 80 gates of more than 30 registers into 334
+more gates of one leaf each (trials g and h) cut the gated branches to
+one level and the lift to 1,190 buffers, but neither meets 560 ps. None
+of these tree stages is in the flow; run 42 uses the builder's balance
+of release 1.0.1 (trial a).
+
+5. Run 42
+=========
+
+RUN42
+
+6. Open
+=======
+
+OPEN
