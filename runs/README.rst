@@ -333,8 +333,38 @@ exist at that stage. The commit is the one whose files made the run.
      - 0 (deck), 0 router markers
      - SIGNOFF PASS (28 passed); 29 passed under --release; --record wrote signoff.csv; views read back, 32 bad cases fail for their items; 10,782 um2 of cells, 77,086 cells; figures equal to run 36's
 
-Runs 32 to 34 and 37 are trials of release 1.1, recorded with it on the branch
-release-1.1.
+   * - 39
+     - tag v1.0.1 rebuilt on a new machine to the final stage, for the breakdown of release 1.0.1
+     - 748e53b
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - tree stage 181 lift buffers, core registers 500 to 561 ps; global route 76,801 cells, no overflow
+   * - 40
+     - release 1.1 trial to global route (flow view): clock-gated RTL, corner-scaled SRAM constraints, 1.1 outline
+     - a5627a3 with 01cabc0
+     - 0
+     - 0
+     - 0
+     - 0
+     - --
+     - core 219.672 x 138.24 um; 90 gates; tree stage 1,739 lift buffers, registers 603 to 638 ps; 71,039 cells at global route
+   * - 41
+     - tree-stage trials on run 40's placement (gate pins hung ahead, no builder insertion delay, gate clones)
+     - 7b026aa and trial scripts
+     - --
+     - --
+     - --
+     - --
+     - --
+     - best: clones with the builder's balance, 1,190 lift buffers, 566 to 599 ps; none meets 560 ps
+
+Runs 32 to 34 and 37 were trials of release 1.1 whose build folders and
+records were lost with their machine; release 1.1 was begun again from
+release 1.0.1 in runs 39 to 42, recorded in "Runs 39 to 42: clock
+gating, area and power recovery".
 
 Runs 05 to 07 time the flow SDC alone, with placement or global-route
 parasitics, at SS and FF, so "0 or better" is the flow's own view and

@@ -179,14 +179,39 @@ release run 38 (runs/08-handoff.rst):
 - every layout session takes its thread count from the command line, and
   a change of constraints/tck.sdc restarts the layout stages (6f08604).
 
+Release 1.1, in progress on the main branch and not signed off
+(runs/09-recovery.rst):
+
+- the holding registers of the bank lanes and the APB unit load under
+  explicit enables; synthesis makes 90 functional clock gates in place
+  of 11 over 6,932 of the 10,252 flops, and 65,274 cells (8,743 um2) in
+  place of 74,854 (9,651 um2); `make rtl-equiv` proves the changed
+  modules equivalent to release 1.0.1, `make clock-gates` checks the
+  gates, and the function checks of sign-off pass on the new RTL
+  (01cabc0, aa8a580, 5d3e880);
+- the mode constraints carry the SRAM timing scaled to each corner
+  (block specification, section 11.3; a5627a3);
+- the core follows the new area at 56%: 219.672 x 138.24 um, a die of
+  31,932 um2 against 33,260; the feed points follow the grid (`make
+  feed-points`, cf8b21b);
+- open: the tree stage. The tree builder delays the free-running tree to
+  meet the gated branches, and the leaf balance adds 1,739 buffers, so
+  the core registers arrive at 603 to 638 ps against the 560 ps of the
+  block specification, section 10; none of eight tree-stage trials met
+  it (run 41). The first whole run of 1.1 (run 42) was not finished
+  when this was written.
+
 Open, and weaknesses:
 
-- at the corner-scaled SRAM timing every write path into a macro misses
-  hold at FF, by up to 56 ps in run 28 (write-back into the bank check
-  macros) and 64.0 ps in runs 31, 36 and 38 (staging write), and the
-  BIST read compare keeps +55.1 ps of setup at SS in run 38; these are
-  estimates on the typical SRAM views, the hold ratio rests on flop hold
-  times of a few ps, and closing at that timing is left to release 1.1;
+- in release 1.0.1, at the corner-scaled SRAM timing every write path
+  into a macro misses hold at FF, by up to 56 ps in run 28 (write-back
+  into the bank check macros) and 64.0 ps in runs 31, 36 and 38 (staging
+  write), and the BIST read compare keeps +55.1 ps of setup at SS in run
+  38; these are estimates on the typical SRAM views, the hold ratio rests
+  on flop hold times of a few ps, and release 1.1 closes with that
+  timing in its constraints;
+- the locked testbench does not check `prdata` outside a transfer, so a
+  control mutant on the new APB read-data load (mutant 109) survives;
 - the annotated BIST and capture runs use Icarus, which applies none of
   the kit's timing checks, with SDF that holds no SDC derate; Icarus's
   unload of the capture differs from Verilator's zero-delay record in
