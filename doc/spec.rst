@@ -721,15 +721,21 @@ TAP tree at ``tck``. The pulse controller flops are clocked from the
 
 The OCC gate and the core clock multiplexer stand next to the ``clk``
 pin, sized to ICGx2 and AO22x2, so that the pin drives no long wire.
-The tree builder then buffers the trunk from the multiplexer to the
-registers' centre, about 125 um away, with BUFx12 cells, in leaf
-clusters of at most 30 sinks within 40 um. A branch buffer with more
-than 40 ps of slew in the tree stage's estimate is split in two along
-its sinks. A leaf whose registers arrive more than 20 ps before the
-97th percentile of the register arrivals then gets BUFx12 cells between
-its driver and its registers, measured again after each of up to three
-rounds. This balances the gated branches against the free-running
-ones at the leaves, where the spread arises.
+Before the tree is built, every functional clock gate of more than 30
+registers is cloned, one gate for each group of at most 30 registers
+found by halving the group along its longer side. The tree builder then
+buffers the trunk from the multiplexer to the registers' centre, about
+125 um away, with BUFx12 cells, in leaf clusters of at most 30 sinks
+within 40 um, and without its own insertion delay for the gates, which
+would delay the whole free-running tree to meet them. A branch buffer
+with more than 40 ps of slew in the tree stage's estimate is split in
+two along its sinks. Each gate then becomes the leaf driver of its own
+registers: the buffer level below it is removed, the gate is sized to
+ICGx4, and its clock pin moves up to the net that feeds its leaf
+buffer, so that its registers arrive as a leaf's do. A leaf whose
+registers arrive more than 20 ps before the 97th percentile of the
+register arrivals then gets BUFx12 cells between its driver and its
+registers, measured again after each of up to three rounds.
 
 Each macro is clocked from a branch of its own, a chain of BUFx12 at
 most 40 um apart from the root of the free-running tree to its clock

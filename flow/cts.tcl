@@ -42,6 +42,64 @@ foreach inst [$block getInsts] {
 puts "Macro clock pins taken off core_clk: [llength $macro_clock_pins]"
 
 # ==============================================================
+# Gate clones
+# ==============================================================
+
+# A gate of more than 30 registers is cloned, one clone for each group of
+# at most 30 registers found by halving along the longer side, so that
+# every gate drives one leaf cluster. The tree builder otherwise hangs up
+# to three buffer levels below a gate, and delays the whole free-running
+# tree to meet those registers.
+set gate_limit 30
+proc halve {sinks limit} {
+    if {[llength $sinks] <= $limit} { return [list $sinks] }
+    set xs [lmap sink $sinks { lindex $sink 1 }]
+    set ys [lmap sink $sinks { lindex $sink 2 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sinks [lsort -integer -index $axis $sinks]
+    set half  [expr {[llength $sinks] / 2}]
+    concat [halve [lrange $sinks 0 $half-1] $limit] [halve [lrange $sinks $half end] $limit]
+}
+set clones 0
+set cloned_gates 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [$inst getName] eq "u_clkgate.u_icg"} continue
+    set output [[$inst findITerm GCLK] getNet]
+    if {$output eq "NULL"} continue
+    set sinks {}
+    foreach iterm [$output getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        lappend sinks [list $iterm $x $y]
+    }
+    if {[llength $sinks] <= $gate_limit} continue
+    set groups [halve $sinks $gate_limit]
+    incr cloned_gates
+    set first 1
+    foreach group $groups {
+        set x [expr {round([tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / double([llength $group]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap sink $group { lindex $sink 2 }]] / double([llength $group]))}]
+        if {$first} {
+            set gate $inst
+            set first 0
+        } else {
+            set name  [$inst getName]_clone[incr clones]
+            set gate  [odb::dbInst_create $block [$inst getMaster] $name]
+            foreach pin {CLK ENA SE} { [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet] }
+            set net [odb::dbNet_create $block ${name}_gclk]
+            $net setSigType CLOCK
+            [$gate findITerm GCLK] connect $net
+            foreach sink $group { [lindex $sink 0] disconnect; [lindex $sink 0] connect $net }
+        }
+        $gate setLocation $x $y
+        $gate setPlacementStatus PLACED
+    }
+}
+detailed_placement
+puts "Gate clones: $cloned_gates gates over $gate_limit registers, $clones clones"
+
+# ==============================================================
 # Core clock gate and multiplexer
 # ==============================================================
 
@@ -91,7 +149,7 @@ clock_tree_synthesis \
     -sink_clustering_enable \
     -sink_clustering_size 30 \
     -sink_clustering_max_diameter 40 \
-    -balance_levels \
+    -no_insertion_delay \
     -repair_clock_nets
 
 # A buffer at the centre of its sinks can land on a macro, where the
@@ -326,6 +384,56 @@ proc leaf_means {} {
     }
     return $means
 }
+
+# ==============================================================
+# Gates as leaf drivers
+# ==============================================================
+
+# Each gate drives its registers itself, as an ICGx4 in place of the
+# buffer level that the tree builder puts below it, and its clock pin
+# moves up to the net that feeds its own leaf buffer. Its registers then
+# arrive as a leaf's do. The builder's insertion delay is left off above,
+# since with it the builder delayed the whole free-running tree by six
+# buffers (about 150 ps) to meet the gated registers.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set bypassed 0
+set lifted_gates 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [$inst getName] eq "u_clkgate.u_icg"} continue
+    set gclk [[$inst findITerm GCLK] getNet]
+    if {$gclk eq "NULL"} continue
+    set buffers {}
+    foreach iterm [$gclk getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} { lappend buffers [$iterm getInst] }
+    }
+    if {![llength $buffers]} continue
+    foreach buffer $buffers {
+        set output [[$buffer findITerm Y] getNet]
+        if {$output ne "NULL"} {
+            foreach iterm [$output getITerms] {
+                if {[$iterm isInputSignal]} { $iterm disconnect; $iterm connect $gclk }
+            }
+        }
+        odb::dbInst_destroy $buffer
+        if {$output ne "NULL"} { odb::dbNet_destroy $output }
+        incr bypassed
+    }
+    $inst swapMaster $gate_master
+    set clock [$inst findITerm CLK]
+    set driver ""
+    foreach iterm [[$clock getNet] getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver ne "" && [regexp {^BUF} [[$driver getMaster] getName]]} {
+        set parent [[$driver findITerm A] getNet]
+        $clock disconnect
+        $clock connect $parent
+        incr lifted_gates
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 1 > /dev/null
+puts "Gate leaves: $bypassed buffers under gates removed, $lifted_gates gates one level up"
 
 # ==============================================================
 # Leaf balance

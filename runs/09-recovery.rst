@@ -148,6 +148,7 @@ e      d, only nets with a pin within 30 um             82           373 to 631 
 f      e, through one new buffer at each tree net       80           412 to 633     stopped
 g      a, gates cloned to at most 30 registers each     --           566 to 599     1,190
 h      g, no builder insertion delay                    --           530 to 569     1,465
+i      h, each gate an ICGx4 leaf driver, pin one up    424          503 to 539     1,215
 =====  ===============================================  ===========  =============  ==========
 
 In trial b no gate moved, because the builder's delay chain had already
@@ -159,9 +160,16 @@ trunk reaches, and the pins and wires of the moved gates loaded the
 trunk nets so that they came 57 ps later (trial e, 680 ps at the latest
 gated leaves). Cloning the 80 gates of more than 30 registers into 334
 more gates of one leaf each (trials g and h) cut the gated branches to
-one level and the lift to 1,190 buffers, but neither meets 560 ps. None
-of these tree stages is in the flow; run 42 uses the builder's balance
-of release 1.0.1 (trial a).
+one level and the lift to 1,190 buffers, but neither meets 560 ps. In
+trial i each of the 424 gates then drives its registers itself, sized
+to ICGx4 in place of the buffer below it, with its clock pin moved up
+to the net that feeds its own leaf buffer. Its registers then arrive as
+a leaf's do, and the core registers arrive at 503 to 539 ps (1st to
+99th percentile 504 to 531 ps), within the 560 ps and the 60 ps of skew
+of the block specification, section 10. The leaf balance still adds
+1,215 buffers, because the free-running leaves arrive from 429 ps and
+the 97th percentile is 523 ps. Run 42 was started before trial i, with
+the builder's balance of release 1.0.1 (trial a).
 
 5. Run 42
 =========
