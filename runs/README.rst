@@ -353,13 +353,13 @@ exist at that stage. The commit is the one whose files made the run.
      - core 219.672 x 138.24 um; 90 gates; tree stage 1,739 lift buffers, registers 603 to 638 ps; 71,039 cells at global route
    * - 41
      - tree-stage trials on run 40's placement (gate pins hung ahead, no builder insertion delay, gate clones)
-     - 7b026aa and trial scripts
+     - 7b026aa, f5a4521 and trial scripts
      - --
      - --
      - --
      - --
      - --
-     - best: clones with the builder's balance, 1,190 lift buffers, 566 to 599 ps; none meets 560 ps
+     - trial i (gate clones as leaf drivers, no builder insertion delay): registers 503 to 539 ps, 1,215 lift buffers; global route no overflow, 70,953 cells; in the flow from f5a4521
 
 Runs 32 to 34 and 37 were trials of release 1.1 whose build folders and
 records were lost with their machine; release 1.1 was begun again from

@@ -194,12 +194,16 @@ Release 1.1, in progress on the main branch and not signed off
 - the core follows the new area at 56%: 219.672 x 138.24 um, a die of
   31,932 um2 against 33,260; the feed points follow the grid (`make
   feed-points`, cf8b21b);
-- open: the tree stage. The tree builder delays the free-running tree to
-  meet the gated branches, and the leaf balance adds 1,739 buffers, so
-  the core registers arrive at 603 to 638 ps against the 560 ps of the
-  block specification, section 10; none of eight tree-stage trials met
-  it (run 41). The first whole run of 1.1 (run 42) was not finished
-  when this was written.
+- the tree stage (f5a4521): with the tree stage of 1.0.1 the tree
+  builder delayed the free-running tree to meet the gated branches, and
+  the core registers arrived at 603 to 638 ps against the 560 ps of the
+  block specification, section 10. Gates are now cloned to at most 30
+  registers and made leaf drivers, and on run 40's placement the core
+  registers arrive at 503 to 539 ps (run 41, trial i). This tree stage
+  has reached global route only (no overflow, 70,953 cells);
+- open: the first whole run of 1.1 (run 42, commit 9062798, with the
+  tree stage of 1.0.1) was still running when this was written, and no
+  whole run has used the tree stage of f5a4521.
 
 Open, and weaknesses:
 
