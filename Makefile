@@ -208,6 +208,7 @@ picture: scripts/gds_picture.py
 -include scripts/sdf.mk
 -include scripts/clock_gates.mk
 -include scripts/rtl_equiv.mk
+-include scripts/breakdown.mk
 
 # ==============================================================
 # Models
