@@ -90,6 +90,9 @@ FLOW_KINDS = [
 ]
 FLOW_PATTERNS = [(name, re.compile(pattern)) for name, pattern in FLOW_KINDS]
 
+# Rows of names that no unit gives, at the foot of the unit tables
+NOT_UNITS = ["top level", "flow", "flow fill", "unattributed"]
+
 
 def unit_by_name(name):
     """The unit that a name gives, 'flow', None for a generated name, or 'top level'."""
@@ -104,7 +107,7 @@ def unit_by_name(name):
         if re.match(r"^[ug]_\w+(\[\d+\])?$", first):
             return first
     if flow_kind(name):
-        return "flow"
+        return "flow fill" if flow_kind(name) == "fill and decap" else "flow"
     return "top level"
 
 
@@ -218,7 +221,7 @@ def classify(design):
 
 def link_units(design, unit, drivers, loads):
     """Units of generated names: the most common unit among the loads, else among the drivers."""
-    label = {inst: found for inst, found in unit.items() if found not in (None, "flow", "top level")}
+    label = {inst: found for inst, found in unit.items() if found not in [None] + NOT_UNITS}
     outputs = {inst: [pin[3] for pin in pins if pin[1] in ("OUTPUT", "INOUT")] for inst, pins in design.pins.items()}
     inputs = {inst: [pin[3] for pin in pins if pin[1] in ("INPUT", "INOUT")] for inst, pins in design.pins.items()}
 
@@ -230,7 +233,7 @@ def link_units(design, unit, drivers, loads):
         return min(votes.items(), key=lambda item: (-item[1], item[0]))[0]
 
     # Flow cells carry a unit through the vote, but stay in the flow row.
-    open_cells = [inst for inst, found in unit.items() if found in (None, "flow", "top level")]
+    open_cells = [inst for inst, found in unit.items() if found in [None] + NOT_UNITS]
     for nets, side in ((outputs, loads), (inputs, drivers)):
         while True:
             found = {inst: vote(inst, nets, side) for inst in open_cells}
@@ -252,7 +255,7 @@ def named_nets(design, linked):
     for inst, found in linked.items():
         for _, direction, _, net in design.pins[inst]:
             named = unit_by_name(net) if direction == "OUTPUT" and "." in net else None
-            if named not in (None, "flow", "top level"):
+            if named not in [None] + NOT_UNITS:
                 kept += 1
                 agree += named == found
     return agree, kept
@@ -307,8 +310,11 @@ def read_instances(path):
     except OSError as error:
         result("instances", False, "cannot read %s: %s" % (path, error.strerror))
         return None
-    if lines and lines[-1] == "":
-        lines.pop()
+    # Every line of the timer's table ends in a newline, so a last line without one was cut.
+    if lines[-1] != "":
+        result("instances", False, "%s ends in a cut line %d: %.80s" % (path, len(lines), lines[-1]))
+        return None
+    lines.pop()
     if not lines or lines[0].split("\t") != COLUMNS:
         result("instances", False, "%s does not start with the columns %s" % (path, " ".join(COLUMNS)))
         return None
@@ -377,11 +383,14 @@ def cell_sections(design, kind, unit, linked):
     for inst, name in kind.items():
         count[name] += 1
         cell_area[name] += area_of[inst]
+    fill = "tap, fill, decap"
     cells = sum(count[name] for name in CLASS_ROWS)
-    logic = sum(cell_area[name] for name in CLASS_ROWS)
-    rows = [[name, count[name], area(cell_area[name]), share(cell_area[name], logic)] for name in CLASS_ROWS]
-    rows.append(["standard cells", cells, area(logic), share(logic, logic)])
-    out += table(["class", "cells", "area um2", "share %"], rows)
+    logic = sum(cell_area[name] for name in CLASS_ROWS if name != fill)
+    rows = [[name, count[name], area(cell_area[name]), share(cell_area[name], logic) if name != fill else "-"]
+            for name in CLASS_ROWS]
+    rows.append(["standard cells but tap and fill", cells - count[fill], area(logic), share(logic, logic)])
+    rows.append(["standard cells", cells, area(logic + cell_area[fill]), "-"])
+    out += table(["class", "cells", "area um2", "% of logic"], rows)
     out.append("")
     out.append("Clock-tree buffers and inverters drive a net that reaches a register clock pin through")
     out.append("buffers, inverters and the clock legs of u_clkmux and u_pclk_mux, or are named clkbuf*,")
@@ -419,8 +428,7 @@ def cell_sections(design, kind, unit, linked):
         unit_area[row] += area_of[inst]
         by_link[row] += unit[inst] is None
         flops[row] += kind[inst] == "flops"
-    order = UNIT_ROWS + sorted(set(units) - set(UNIT_ROWS) - {"flow", "top level", "unattributed"}) + \
-        ["top level", "flow", "unattributed"]
+    order = UNIT_ROWS + sorted(set(units) - set(UNIT_ROWS) - set(NOT_UNITS)) + NOT_UNITS
     whole = sum(unit_area.values())
     rows = []
     for row in order:
@@ -443,16 +451,16 @@ def cell_sections(design, kind, unit, linked):
     agree, kept = named_nets(design, linked)
     out.append("Where a generated cell's output net kept a unit's name, the vote gave that unit for %d of %d."
                % (agree, kept))
-    out.append("Areas include the macros.")
+    out.append("Areas include the macros. Tie cells take the name of the cell they feed, and so its unit.")
 
     out += ruled("Flow cells by kind")
     kinds, kind_area = Counter(), Counter()
     for inst in design.instances:
-        if unit[inst] == "flow":
+        if unit[inst] in ("flow", "flow fill"):
             kinds[flow_kind(inst)] += 1
             kind_area[flow_kind(inst)] += area_of[inst]
     rows = [[name, kinds[name], area(kind_area[name])] for name, _ in FLOW_KINDS]
-    rows.append(["flow", sum(kinds.values()), area(sum(kind_area.values()))])
+    rows.append(["flow and flow fill", sum(kinds.values()), area(sum(kind_area.values()))])
     out += table(["kind", "cells", "area um2"], rows)
     top = sorted(inst for inst in design.instances if unit[inst] == "top level")
     if top:
@@ -527,8 +535,7 @@ def power_sections(design, kind, unit, linked, figures, rows):
             continue
         unit_power[unit[name] if unit[name] is not None else linked[name]] += 1e3 * values[3]
         class_power[kind[name]] += 1e3 * values[3]
-    order = UNIT_ROWS + sorted(set(unit_power) - set(UNIT_ROWS) - {"flow", "top level", "unattributed"}) + \
-        ["top level", "flow", "unattributed"]
+    order = UNIT_ROWS + sorted(set(unit_power) - set(UNIT_ROWS) - set(NOT_UNITS)) + NOT_UNITS
     table_rows = []
     for row in order:
         table_rows.append([row, milliwatts(unit_power[row]), share(unit_power[row], total)])
