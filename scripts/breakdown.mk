@@ -51,6 +51,6 @@ breakdown-cases: breakdown-cells
 	    || { echo "FAIL report     no report.json in or above $(BREAKDOWN_POWER)"; exit 1; }
 	@if [ -f $(BREAKDOWN_POWER)/report.json ]; then cp $(BREAKDOWN_POWER)/report.json $(BREAKDOWN_BAD); \
 	 else cp $(BREAKDOWN_POWER)/../report.json $(BREAKDOWN_BAD); fi
-	@grep -v '^#' $(BREAKDOWN_CASE) > $(BREAKDOWN_BAD)/power/instances.tsv
+	@sed '/^#/d' $(BREAKDOWN_CASE) > $(BREAKDOWN_BAD)/power/instances.tsv
 	$(call refuse,$(BREAKDOWN_CASE),python3 scripts/breakdown.py $(BREAKDOWN_CELLS) $(BREAKDOWN_DB) \
 	    $(BREAKDOWN_BAD) $(BREAKDOWN_BAD)/breakdown.txt)

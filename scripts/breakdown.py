@@ -9,6 +9,7 @@ import os
 import re
 import sys
 from collections import Counter, defaultdict
+from functools import lru_cache
 
 FAILED = []
 VERDICTS = []
@@ -58,6 +59,7 @@ CLOCK_NAMES = re.compile(r"^(clkbuf|clkload|cts)")
 CLOCK_MUXES = {"u_clkmux.u_mux": ("A1", "B1"), "u_pclk_mux.u_mux": ("A1", "B1")}
 
 
+@lru_cache(maxsize=None)
 def class_of(master):
     for name, pattern in CLASS_PATTERNS:
         if pattern.match(master):
@@ -65,6 +67,7 @@ def class_of(master):
     return "other"
 
 
+@lru_cache(maxsize=None)
 def base_of(master):
     return re.sub(r"_ASAP7_75t_(L|R|SL)$", "", master)
 
@@ -233,7 +236,7 @@ def link_units(design, unit, drivers, loads):
         return min(votes.items(), key=lambda item: (-item[1], item[0]))[0]
 
     # Flow cells carry a unit through the vote, but stay in the flow row.
-    open_cells = [inst for inst, found in unit.items() if found in [None] + NOT_UNITS]
+    open_cells = [inst for inst, found in unit.items() if found in [None] + NOT_UNITS and inst in design.pins]
     for nets, side in ((outputs, loads), (inputs, drivers)):
         while True:
             found = {inst: vote(inst, nets, side) for inst in open_cells}
@@ -297,9 +300,11 @@ def read_report(path):
     if status not in ("pass", "open"):
         result("report", False, "the power check of %s is %s" % (path, status or "missing"))
         return None
-    total = [item.get("message", "") for item in check.get("items", []) if item.get("name") == "total"]
+    total = [item.get("text", "") for item in check.get("items", []) if item.get("name") == "total"]
     result("report", True, "%s: power check %s, verdict %s%s" % (path, status, report.get("verdict"),
            ", " + total[0] if total else ""))
+    for note in check.get("notes", []):
+        info("sign-off notes: " + note)
     return figures
 
 

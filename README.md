@@ -305,6 +305,7 @@ its check for the item it names.
 | `make shift-hops` | shift hold and setup at every branch change of every chain, and at `tap_tdo` |
 | `make scan-enable` | `scan_en` free at SS and FF against its capture and shift windows |
 | `make macro-timing` | SRAM paths with the macro views scaled to the corners by the kit's cell ratios |
+| `make breakdown` | cells, area and power of the final database by cell class and by unit, with sign-off's power output; `make breakdown-cases` must fail on its bad case |
 | `make sdf-bist`, `make sdf-loc` | BIST on all 12 macros and launch-on-capture with SDF delays at SS and FF (hours) |
 | `make model` | the Murphi message and pipeline models |
 | `make clock-gates`, `make rtl-equiv` | clock gates of the synthesized netlist (gates, flops per gate, no hold multiplexer in a gated group), and sequential equivalence of each changed RTL module with release 1.0.1 |
