@@ -61,12 +61,21 @@ proc halve {sinks limit} {
     set half  [expr {[llength $sinks] / 2}]
     concat [halve [lrange $sinks 0 $half-1] $limit] [halve [lrange $sinks $half end] $limit]
 }
+# Functional clock gates, with their output nets
+proc functional_gates {} {
+    set gates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]] || [$inst getName] eq "u_clkgate.u_icg"} continue
+        set output [[$inst findITerm GCLK] getNet]
+        if {$output ne "NULL"} { lappend gates [list $inst $output] }
+    }
+    return $gates
+}
+
 set clones 0
 set cloned_gates 0
-foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]] || [$inst getName] eq "u_clkgate.u_icg"} continue
-    set output [[$inst findITerm GCLK] getNet]
-    if {$output eq "NULL"} continue
+foreach entry [functional_gates] {
+    lassign $entry inst output
     set sinks {}
     foreach iterm [$output getITerms] {
         if {![$iterm isInputSignal]} continue
@@ -398,10 +407,8 @@ proc leaf_means {} {
 set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 set bypassed 0
 set lifted_gates 0
-foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]] || [$inst getName] eq "u_clkgate.u_icg"} continue
-    set gclk [[$inst findITerm GCLK] getNet]
-    if {$gclk eq "NULL"} continue
+foreach entry [functional_gates] {
+    lassign $entry inst gclk
     set buffers {}
     foreach iterm [$gclk getITerms] {
         if {![$iterm isInputSignal]} continue

@@ -24,7 +24,66 @@ as far as global routing. Run 42 is the first whole run of release 1.1.
 1. Breakdown of release 1.0.1
 =============================
 
-BREAKDOWN
+Run 39 rebuilt release 1.0.1 from its tag on this machine to the final
+database. Its sign-off power check gives 68.792 mW on the workload at
+TT, equal to run 38's, and ``make breakdown`` on its final database
+and power output gives the tables below. Cells without a unit prefix
+(54,873, named by synthesis) take the unit that most of their loads,
+else their drivers, belong to. Power rests on the typical SRAM views
+and the limits' added SRAM power, so it is an estimate.
+
+The cells and their area by class are given in the table below. Tap,
+fill and decap cells are left out, and multiplexing and hold logic
+counts every AO, OA, AND, OR, NAND and NOR cell.
+
+======================================  ======  ==========  ==========
+Class                                   Cells   Area (um2)  Share
+======================================  ======  ==========  ==========
+Flops                                   10,252  3,735.9     34.6%
+Multiplexing and hold logic             44,156  4,723.7     43.8%
+SEC-DED logic (XOR, XNOR, MAJ)          6,335   1,016.6     9.4%
+Buffers and inverters, data             14,863  1,064.4     9.9%
+Buffers and inverters, clock tree       874     199.4       1.8%
+Hold cells (HB)                         255     23.7        0.2%
+Clock gates                             12      3.2         0.0%
+Tie cells and the lockup latch          339     15.0        0.1%
+All                                     77,086  10,781.8    100.0%
+======================================  ======  ==========  ==========
+
+Of the data buffers, 4,400 (325.8 um2) are hold buffers and 5,730
+(520.9 um2) repair buffers added by the flow. By unit, the four bank
+lanes hold 48,589 cells and 6,953 flops (about 12,150 cells and 3,410
+um2 each, macros included), the staging unit 5,172 cells, the reload
+buffer 6,389, the APB unit 1,918, and the flow's own buffers and taps
+15,851.
+
+Power by group, as the sign-off command gives it, is given in the
+table below.
+
+===================================  ==========  ======
+Group                                Power (mW)  Share
+===================================  ==========  ======
+Macros (Liberty and added power)     45.621      66.3%
+Registers, with their clock pins     10.034      14.6%
+Clock tree                           6.558       9.5%
+Combinational                        6.580       9.6%
+Total                                68.792      100.0%
+Leakage, within the groups           1.605       2.3%
+===================================  ==========  ======
+
+Registers and clock tree draw 16.59 mW. The flops' clock pins and the
+clock-tree leaves run on every cycle, while the holding groups of
+section 2 load in 2 to 34% of the cycles.
+
+The expected gains, before layout, are these. Loads on the queue words
+and the write register remove the AND-OR hold logic of 4,096 and 1,128
+flops, and synthesis falls from 74,854 to 65,274 cells (9,651 to 8,743
+um2, section 2), about 9,600 cells and 900 um2 that the final design
+should keep. With 6,932 of the 10,252 flops behind gates that open in
+2 to 34% of the cycles, their clock-pin power and that of the gated
+leaves should fall by about two thirds, which would take registers and
+clock tree from 16.59 mW to about 9 to 10 mW, a cut of more than a
+third. The core shrinks with the cell area (section 4).
 
 2. Registers that hold their value
 ==================================
@@ -174,9 +233,26 @@ the builder's balance of release 1.0.1 (trial a).
 5. Run 42
 =========
 
-RUN42
+Run 42 is one ``make signoff`` at 8 threads in a clean checkout. Its
+synthesis, floorplan, grid and placement ran at cf8b21b, and the
+checkout then moved to 9062798, which changes none of their inputs, so
+that the tree stage and the stages after it run with the tree stage of
+release 1.0.1 (trial a). Its global route equals run 40's (no overflow,
+setup and hold met in the flow's view). Detailed routing was under way
+when this record was written, and its result is not recorded here.
 
 6. Open
 =======
 
-OPEN
+- No whole run of release 1.1 has finished, so the sign-off verdict,
+  the final cells, area and power, the slacks with the corner-scaled
+  SRAM timing, IR drop, the own checks and the recovery figures against
+  release 1.0.1 are not measured.
+- The tree stage in the flow (trial i) has reached global route only,
+  and still adds 1,215 lift buffers, because the free-running leaves
+  arrive up to 95 ps before the 97th percentile.
+- The expected gains of section 1 are estimates before layout.
+- The locked testbench does not check ``prdata`` outside a transfer, so
+  control mutant 109 on the new APB read-data load survives.
+- Release 1.1 is not made: no views, no ``--release`` or ``--record``
+  run, no release note and no tag v1.1.

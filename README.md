@@ -246,7 +246,9 @@ Open, and weaknesses:
 - repeated code (`duplicates`): the macro-clearing loops of the
   global-route repair and the tree stage, the library reads of the corner sessions
   in flow/timing_model.tcl, scripts/sdf_write.tcl, scripts/macro_timing.tcl
-  and scripts/scan_enable.tcl, the result procedures of the project's
+  and scripts/scan_enable.tcl, the axis choice of the gate clones and
+  the branch split of the tree stage, the six error counters of the APB
+  unit (the same shape, one register each), the result procedures of the project's
   Tcl checks, the run-time TT views rule in flow/timing_model.mk and
   scripts/macro_timing.mk, the clock-root walk of scripts/shift_hops.tcl
   and scripts/chain_balance.tcl, and the input declarations of the
