@@ -1036,8 +1036,12 @@ Unit                       Planned cells    Synthesized cells
 Total                      47,300           76,390
 =========================  ===============  ==========================
 
-The flat synthesis of the block (``make synth``) gives 74,854 cells,
-and the floorplan is sized from it (section 8.1). The ``ru_stage``
+The flat synthesis of release 1.0.1 gave 74,854 cells. Release 1.1
+loads the holding registers of the banks and the APB unit under
+explicit enables, which synthesis maps to clock gates in place of hold
+logic, and the flat synthesis (``make synth``) then gives 65,274 cells
+(8,743 um2 against 9,651), from which the floorplan is sized (section
+8.1). The unit counts of the table are those of release 1.0.1. The ``ru_stage``
 count includes its four macro wrappers. Each bank takes between 14,646
 and 15,277 cells. The slot merge sits in each bank queue, not in the
 gather stage, and the BIST compare sits in each SRAM wrapper, not in
