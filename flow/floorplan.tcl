@@ -195,7 +195,9 @@ if {[llength $completion_pins] * $south_pitch > $core_width / 2 ||
 # Pins on their layer's tracks (offset 0.012, pitch 0.048)
 proc on_track {value} { return [expr {0.012 + round(($value - 0.012) / 0.048) * 0.048}] }
 
-set x [on_track [expr {$middle - [llength $completion_pins] * $south_pitch}]]
+# The groups meet half a pitch either side of the middle, so that neither
+# end pin falls on it whatever the core width.
+set x [on_track [expr {$middle - ([llength $completion_pins] - 0.5) * $south_pitch}]]
 foreach pin [concat $completion_pins $reload_pins] {
     place_pin -pin_name $pin -layer M5 -location [list $x 0] -force_to_die_boundary
     set x [expr {$x + $south_pitch}]
