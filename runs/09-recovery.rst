@@ -177,6 +177,14 @@ trial. The early IR check of run 40 reads 3.72% on VDD and 3.83% on VSS
 10 um or more from the clock multiplexer (5.40% and 5.77% at it), a
 pre-placement estimate on sign-off's power model.
 
+With the new width the first reload pin fell exactly on the middle of
+the south edge, and the floorplan check refused run 40's placement::
+
+    FAIL pins         633 pins: rld_ready not on the east half of the south edge in M5 (M5 112.00 0.04)
+
+The two south pin groups now meet half a pitch either side of the
+middle (c6ccd1a).
+
 Scan stitching keeps each gated branch together in the band of its
 centre. Run 40 stitched 10,045 core and 100 APB flops in 3,282 groups,
 87 of them gated branches, into 16 chains of 634 and 635 flops with one
