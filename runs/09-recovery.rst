@@ -183,7 +183,9 @@ the south edge, and the floorplan check refused run 40's placement::
     FAIL pins         633 pins: rld_ready not on the east half of the south edge in M5 (M5 112.00 0.04)
 
 The two south pin groups now meet half a pitch either side of the
-middle (c6ccd1a).
+middle (c6ccd1a). On that commit placement, ``signoff run --early``
+(placement, exceptions, constrained and sdc), the floorplan check with
+both of its bad cases, and the clock gate check pass.
 
 Scan stitching keeps each gated branch together in the band of its
 centre. Run 40 stitched 10,045 core and 100 APB flops in 3,282 groups,
