@@ -240,6 +240,35 @@ of the block specification, section 10. The leaf balance still adds
 the 97th percentile is 523 ps. Run 42 was started before trial i, with
 the builder's balance of release 1.0.1 (trial a).
 
+Cells at global route
+---------------------
+
+Until a whole run of 1.1 finishes, the cells of the global-route
+databases give the first measured comparison, in the table below (taps
+left out, 1.0.1's hold buffers counted with the buffers). They are not
+final figures, because the closing repair and the final stage add hold
+and slew cells.
+
+=================================  ================  ================  ================
+Class at global route              Run 39 (1.0.1)    Run 42 (trial a)  Run 41 (trial i)
+=================================  ================  ================  ================
+Flops and the lockup latch         10,253 / 3,736.1  10,253 / 3,736.1  10,253 / 3,736.1
+Multiplexing and hold logic        44,156 / 4,723.7  37,127 / 3,960.2  37,126 / 3,959.5
+SEC-DED logic                      6,335 / 1,016.6   6,367 / 1,022.2   6,367 / 1,022.2
+Buffers and inverters              15,710 / 1,261.9  12,858 / 1,432.3  12,323 / 1,331.6
+Hold cells (HB)                    0 / 0.0           4,008 / 409.1     4,124 / 420.9
+Clock gates                        12 / 3.2          91 / 23.9         425 / 130.1
+Tie cells                          338 / 14.8        338 / 14.8        338 / 14.8
+All                                76,804 / 10,756   71,042 / 10,599   70,956 / 10,615
+=================================  ================  ================  ================
+
+Each entry gives cells and area in um2. The clock gating removes 7,030
+cells and 763 um2 of hold logic, and the cell count falls by 5,762.
+The area falls by only 1.5%, because the hold repair now takes the
+larger RVT HB4xp67, the lift buffers of the leaf balance are BUFx12,
+and in trial i the 424 gates are ICGx4. These are the next places to
+look for area.
+
 5. Run 42
 =========
 
