@@ -201,6 +201,10 @@ Release 1.1, in progress on the main branch and not signed off
   registers and made leaf drivers, and on run 40's placement the core
   registers arrive at 503 to 539 ps (run 41, trial i). This tree stage
   has reached global route only (no overflow, 70,953 cells);
+- at global route 1.1 has 71,042 cells against 1.0.1's 76,804 (5,762
+  fewer), but only 1.5% less cell area (10,599 against 10,756 um2),
+  because the hold cells, lift buffers and gates take back most of the
+  area of the removed hold logic (runs/09-recovery.rst, section 4);
 - open: the first whole run of 1.1 (run 42, commit 9062798, with the
   tree stage of 1.0.1) was still running when this was written, and no
   whole run has used the tree stage of f5a4521.
