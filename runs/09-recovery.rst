@@ -146,11 +146,18 @@ its two bad cases fails for its item. The function checks of sign-off
 eleven bench runs, 98.43% of lines and 95.52% of branches, 30 of 30
 mutants and 18 of 20 control mutants caught, 2,001 line updates per
 kcycle. The two control mutants that survive are on new APB lines.
-Mutant 107 loads an unchanged count once more and is equivalent, but
-sign-off's proof did not finish. Mutant 109 drives ``prdata`` to zero
-at the start of a core access instead of keeping the last read data;
-the testbench reads ``prdata`` only while ``pready`` is high, so it
-misses it. The testbench is locked, so this weakness stays listed. The
+Mutant 107 (the clear term stuck at 1 in the load of the protocol error
+count) loads the count every cycle, adding zero where it would hold;
+sign-off's proof of it did not finish. ``make rtl-equiv`` with that
+mutant applied proves ``ru_apb`` equal to release 1.0.1 register for
+register (578 equivalences), so it is equivalent; the patch is kept as a
+case that the proof must pass. Mutant 109 (``core_up_apb`` stuck at 0
+where an access to a core register is launched) answers every such
+access at once with zero read data instead of forwarding it to the core,
+and the locked testbench does not observe it. The testbench is locked,
+so this weakness stays listed; ``make rtl-equiv`` refuses the mutant
+(32 of 578 equivalences unproven), and it is now the second bad case of
+``make rtl-equiv-cases``. The
 Murphi models pass (1,004,112 and 129,590 states).
 
 3. SRAM timing at the corner
@@ -291,7 +298,7 @@ when this record was written, and its result is not recorded here.
   and still adds 1,215 lift buffers, because the free-running leaves
   arrive up to 95 ps before the 97th percentile.
 - The expected gains of section 1 are estimates before layout.
-- The locked testbench does not check ``prdata`` outside a transfer, so
-  control mutant 109 on the new APB read-data load survives.
+- Control mutant 109 on the new APB launch condition survives the
+  locked testbench; only the project's equivalence check refuses it.
 - Release 1.1 is not made: no views, no ``--release`` or ``--record``
   run, no release note and no tag v1.1.

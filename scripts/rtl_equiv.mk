@@ -18,7 +18,18 @@ rtl-equiv:
 # Bad cases
 # ==============================================================
 
-# A failing proof of a lane takes minutes, so the case runs one lane
+# A failing proof of a lane takes minutes, so the first case runs one
+# lane. The second is the control mutant that the locked testbench misses,
+# and the third an equivalent control mutant, which the proof must pass.
 rtl-equiv-cases:
 	$(call refuse,tests/cases/rtl_equiv_slot_zero.patch,$(EQUIV_CHECK) --log $(BUILD)/equiv/cases \
 	    --patch tests/cases/rtl_equiv_slot_zero.patch --only BANK=1 ru_bank)
+	$(call refuse,tests/cases/rtl_equiv_core_launch.patch,$(EQUIV_CHECK) --log $(BUILD)/equiv/cases \
+	    --patch tests/cases/rtl_equiv_core_launch.patch ru_apb)
+	@log=$(BUILD)/equiv/cases/rtl_equiv_protocol_load.log; mkdir -p $(BUILD)/equiv/cases; \
+	if $(EQUIV_CHECK) --log $(BUILD)/equiv/cases --patch tests/cases/rtl_equiv_protocol_load.patch ru_apb > $$log 2>&1 \
+	    && grep -q "^PASS rtl_equiv " $$log; then \
+	    echo "tests/cases/rtl_equiv_protocol_load.patch: proven equivalent, as it must"; \
+	else \
+	    echo "tests/cases/rtl_equiv_protocol_load.patch: not proven equivalent"; tail -5 $$log; exit 1; \
+	fi

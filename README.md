@@ -218,8 +218,11 @@ Open, and weaknesses:
   38; these are estimates on the typical SRAM views, the hold ratio rests
   on flop hold times of a few ps, and release 1.1 closes with that
   timing in its constraints;
-- the locked testbench does not check `prdata` outside a transfer, so a
-  control mutant on the new APB read-data load (mutant 109) survives;
+- control mutant 109 of the sign-off command (the core's up flag stuck
+  at 0 where the APB unit launches a core access, so that the access
+  ends at once with zero read data) survives the locked testbench; the
+  project's equivalence check refuses it (`make rtl-equiv-cases`), and
+  control mutant 107 is proven equivalent there;
 - the annotated BIST and capture runs use Icarus, which applies none of
   the kit's timing checks, with SDF that holds no SDC derate; Icarus's
   unload of the capture differs from Verilator's zero-delay record in
