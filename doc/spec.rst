@@ -735,7 +735,10 @@ ICGx4, and its clock pin moves up to the net that feeds its leaf
 buffer, so that its registers arrive as a leaf's do. A leaf whose
 registers arrive more than 20 ps before the 97th percentile of the
 register arrivals then gets BUFx12 cells between its driver and its
-registers, measured again after each of up to three rounds.
+registers, measured again after each of up to three rounds. Ahead of
+those rounds, a tree net whose leaves all need a lift takes as many
+whole buffers as the least of them needs, once, on that net, so that the
+leaves below one gate or one branch share their first buffers.
 
 Each macro is clocked from a branch of its own, a chain of BUFx12 at
 most 40 um apart from the root of the free-running tree to its clock

@@ -469,6 +469,88 @@ set latencies [register_arrivals]
 set reference [lindex $latencies [expr {int(0.97 * ([llength $latencies] - 1))}]]
 puts [format "Leaf balance: register arrival %.1f to %.1f ps, reference %.1f ps" \
     [lindex $latencies 0] [lindex $latencies end] $reference]
+
+# Leaves that share a tree net and all need a lift take it once, on that
+# net: the highest net whose leaves all need at least one more buffer gets
+# as many whole buffers as the least of them needs, and the leaf rounds
+# below add the rest. Below a gate such a buffer runs only while the gate
+# is open. Leaf by leaf alone, run 43 put 1,377 buffers here, where two
+# leaves below one gate or a dozen below one tree net each took a chain
+# of their own; shared, 994 (run 44).
+set lift_step 22.0
+set leaf_need [dict create]
+foreach leaf [leaf_means] {
+    lassign $leaf net pins mean
+    set need 0.0
+    if {$mean >= 300.0 && $mean <= 1000.0 && $reference - $mean >= 20.0} { set need [expr {$reference - 10.0 - $mean}] }
+    dict set leaf_need [$net getName] $need
+}
+
+# Output nets of the buffers and gates on a tree net, and the count of
+# its other sinks
+proc tree_children {net} {
+    set children {}
+    set other 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^BUF} $master]} {
+            set output [[$inst findITerm Y] getNet]
+        } elseif {[regexp {^ICG} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+            set output [[$inst findITerm GCLK] getNet]
+        } else {
+            incr other
+            continue
+        }
+        if {$output ne "NULL"} { lappend children $output } else { incr other }
+    }
+    return [list $children $other]
+}
+
+# Least need over the leaves below a net. A net with registers or other
+# sinks is a leaf; one with both sinks and tree cells needs nothing.
+set net_needs [dict create]
+proc net_need {net} {
+    global leaf_need net_needs
+    set name [$net getName]
+    if {[dict exists $net_needs $name]} { return [dict get $net_needs $name] }
+    lassign [tree_children $net] children other
+    if {$other > 0 && [llength $children]} {
+        set value 0.0
+    } elseif {$other > 0 || ![llength $children]} {
+        set value [expr {[dict exists $leaf_need $name] ? [dict get $leaf_need $name] : 0.0}]
+    } else {
+        set value 1e9
+        foreach child $children { set value [expr {min($value, [net_need $child])}] }
+    }
+    dict set net_needs $name $value
+    return $value
+}
+
+set shared 0
+proc share_lift {net applied} {
+    global shared clock_buffer lift_step
+    set value [expr {[net_need $net] - $applied}]
+    lassign [tree_children $net] children other
+    set count 0
+    if {$value >= $lift_step && [llength $children] && $other == 0} {
+        set count [expr {int($value / $lift_step)}]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] }
+        }
+        for {set index 0} {$index < $count} {incr index} {
+            insert_buffer -buffer_cell $clock_buffer -load_pins $loads -buffer_name clkshare_[incr shared] -net_name clkshare_net
+        }
+        puts [format "  shared: %-40s %3d children, need %6.1f ps, %d buffers" [$net getName] [llength $children] $value $count]
+    }
+    foreach child $children { share_lift $child [expr {$applied + $count * $lift_step}] }
+}
+share_lift [[[$block findInst u_clkmux.u_mux] findITerm Y] getNet] 0.0
+detailed_placement
+estimate_parasitics -placement
+puts [format "Leaf balance: %d buffers shared on tree nets" $shared]
 set lifted 0
 for {set round 1} {$round <= 3} {incr round} {
     set added 0

@@ -1,9 +1,9 @@
 .. ==============================================================
-.. 09-recovery.rst  Runs 39 to 42, release 1.1 recovery
+.. 09-recovery.rst  Runs 39 to 44, release 1.1 recovery
 .. ==============================================================
 
 ==============================================================
-Runs 39 to 42: clock gating, area and power recovery
+Runs 39 to 44: clock gating, area and power recovery
 ==============================================================
 
 Release 1.0 holds 77,034 cells against the sizing estimate of about
@@ -19,7 +19,9 @@ their machine, so the work was begun again from release 1.0.1.
 
 Run 39 rebuilds release 1.0.1 from a checkout of its tag on this
 machine, to measure the breakdown below. Runs 40 and 41 try release 1.1
-as far as global routing. Run 42 is the first whole run of release 1.1.
+as far as global routing. Run 42 was the first whole run of release 1.1
+and was stopped in routing; run 43 is the second. Run 44
+tries a shared lift in the tree stage.
 
 1. Breakdown of release 1.0.1
 =============================
@@ -276,27 +278,85 @@ larger RVT HB4xp67, the lift buffers of the leaf balance are BUFx12,
 and in trial i the 424 gates are ICGx4. These are the next places to
 look for area.
 
-5. Run 42
-=========
+5. Runs 42 and 43
+=================
 
 Run 42 is one ``make signoff`` at 8 threads in a clean checkout. Its
 synthesis, floorplan, grid and placement ran at cf8b21b, and the
 checkout then moved to 9062798, which changes none of their inputs, so
 that the tree stage and the stages after it run with the tree stage of
 release 1.0.1 (trial a). Its global route equals run 40's (no overflow,
-setup and hold met in the flow's view). Detailed routing was under way
-when this record was written, and its result is not recorded here.
+setup and hold met in the flow's view). It was stopped in detailed
+routing, whose first pass had taken 49 minutes, to free the machine, and
+it has no result past global route.
 
-6. Open
+Run 43 is one ``make signoff`` at 8 threads from an empty build folder
+in a clean checkout of 72d3ba8, with trial i's tree stage and the
+south pin groups of c6ccd1a. Its tree stage put 1,377 lift buffers in
+(registers 504.5 to 554.3 ps, 1st to 99th percentile 505.7 to 548.0
+ps), more than trial i's 1,215 on run 40's placement. Global route had
+no overflow and 71,363 cells; in the flow's view it left setup at -13.8
+ps, on the enables of three clones of one gate (``_115423_``), from a
+bank entry's valid flop whose clock arrives at 564 ps to the gate's
+clock pin at 386 ps, and hold at -0.2 ps at FF. The first pass of
+detailed routing took 36 minutes and left 29,905 markers, the second 55
+minutes and 5,934.
+
+6. Shared lift (run 44)
+=======================
+
+Run 43's tree stage (section 5) put 1,377 BUFx12 between leaf drivers
+and their registers. A dump of the leaf nets of run 43's placement just
+before the leaf balance shows why. Of 1,051 core leaves, 213 are free
+leaves of 3,208 registers (mean arrival 411 to 519 ps, median 458 ps),
+and 838 are gated leaves of 6,850 registers, because the tree builder
+put two leaf buffers of about eight registers each below most of the
+424 gates (427 to 553 ps, median 493 ps). The 97th percentile of the
+register arrivals is 524.6 ps, so 710 leaves with 7,286 registers took
+one to four buffers each. Two leaves below one gate, or a dozen below
+one tree net, each took a chain of their own.
+
+Run 44 tries the tree stage of run 43 again on run 43's placement, with
+one change ahead of the leaf-by-leaf lift: each tree net whose leaves
+all need a lift takes the smallest of their needs once, on that net, at
+the highest net where that holds, in whole buffers of 22 ps. The
+leaf-by-leaf rounds then add the rest. A session that measures only the
+leaf balance, on the same database as run 43's tree stage, gives:
+
+==========================  ================  ================
+Figure                      Run 43            Run 44 (shared)
+==========================  ================  ================
+Lift buffers                1,377             994 (197 shared)
+Registers, first to last    504.5 to 554.3    504.0 to 554.3
+Registers, 1% to 99%        505.7 to 548.0    505.3 to 548.0
+Clock group power at SS     16.7 mW           14.9 mW
+Cells at global route       71,028            70,624
+Cell area at global route   10,655.3 um2      10,561.4 um2
+Flow view at global route   setup -13.8 ps,   setup and hold
+                            hold -0.2 ps      met
+==========================  ================  ================
+
+Of the shared buffers, 181 sit on the outputs of 168 gates whose leaves
+all need a lift, where they run only while the gate is open, and 16 on
+10 tree nets above free leaves. The clock power
+figure is OpenSTA's report at SS with one activity for all data nets
+and the clock at full rate on every net, gated or not, so it compares
+the two trees only; it is no workload figure. Cells and area leave out
+the tap cells. Run 44 went as far as global route (no overflow); it was
+not routed, since detailed routing needs the machine's whole memory and
+run 43 was routing at the time.
+
+7. Open
 =======
 
 - No whole run of release 1.1 has finished, so the sign-off verdict,
   the final cells, area and power, the slacks with the corner-scaled
   SRAM timing, IR drop, the own checks and the recovery figures against
   release 1.0.1 are not measured.
-- The tree stage in the flow (trial i) has reached global route only,
-  and still adds 1,215 lift buffers, because the free-running leaves
-  arrive up to 95 ps before the 97th percentile.
+- The shared lift of run 44 is in the flow after release 1.1's commit,
+  and has run to global route only; it still leaves 994 lift buffers,
+  because the tree builder puts two leaf buffers below most gates and
+  the free leaves arrive up to 114 ps before the 97th percentile.
 - The expected gains of section 1 are estimates before layout.
 - Control mutant 109 on the new APB launch condition survives the
   locked testbench; only the project's equivalence check refuses it.

@@ -360,10 +360,37 @@ exist at that stage. The commit is the one whose files made the run.
      - --
      - --
      - trial i (gate clones as leaf drivers, no builder insertion delay): registers 503 to 539 ps, 1,215 lift buffers; global route no overflow, 70,953 cells; in the flow from f5a4521
+   * - 42
+     - ``make signoff`` in a clean checkout with the tree stage of 1.0.1, stopped in detailed routing
+     - cf8b21b, then 9062798
+     - 0
+     - 0
+     - 0
+     - 0
+     - --
+     - global route as run 40 (flow view); first routing pass 49 minutes; no result past global route
+   * - 43
+     - ``make signoff`` from an empty build folder in a clean checkout, 8 threads
+     - 72d3ba8
+     - -13.8 at global route (flow view)
+     - -24.9
+     - -0.2
+     - 0
+     - --
+     - tree stage 1,377 lift buffers, registers 504.5 to 554.3 ps; 71,363 cells at global route; routing when this row was written
+   * - 44
+     - tree-stage trial on run 43's placement: lift shared on tree nets, to global route
+     - 72d3ba8 with the shared lift
+     - 0 (flow view)
+     - 0
+     - 0
+     - 0
+     - --
+     - 197 shared and 797 leaf lift buffers (994 against 1,377), registers 504.0 to 554.3 ps; 70,624 cells, 10,561 um2 at global route (taps left out)
 
 Runs 32 to 34 and 37 were trials of release 1.1 whose build folders and
 records were lost with their machine; release 1.1 was begun again from
-release 1.0.1 in runs 39 to 42, recorded in "Runs 39 to 42: clock
+release 1.0.1 in runs 39 to 44, recorded in "Runs 39 to 44: clock
 gating, area and power recovery".
 
 Runs 05 to 07 time the flow SDC alone, with placement or global-route

@@ -205,9 +205,16 @@ Release 1.1, in progress on the main branch and not signed off
   fewer), but only 1.5% less cell area (10,599 against 10,756 um2),
   because the hold cells, lift buffers and gates take back most of the
   area of the removed hold logic (runs/09-recovery.rst, section 4);
-- open: the first whole run of 1.1 (run 42, commit 9062798, with the
-  tree stage of 1.0.1) was still running when this was written, and no
-  whole run has used the tree stage of f5a4521.
+- the first whole run of 1.1 (run 42, with the tree stage of 1.0.1)
+  was stopped in detailed routing; run 43, one `make signoff` from an
+  empty build folder in a clean checkout of 72d3ba8 with the tree stage
+  of f5a4521, was routing when this was written (1,377 lift buffers,
+  registers 504.5 to 554.3 ps, 71,363 cells at global route);
+- the tree stage now shares lift buffers: a tree net whose leaves all
+  need a lift takes it once (run 44, on run 43's placement: 994 lift
+  buffers against 1,377, the same register arrivals, 70,624 cells and
+  10,561 um2 at global route against 71,028 and 10,655 um2, taps left
+  out). It follows 72d3ba8 and has run to global route only.
 
 Open, and weaknesses:
 
