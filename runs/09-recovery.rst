@@ -1,9 +1,9 @@
 .. ==============================================================
-.. 09-recovery.rst  Runs 39 to 44, release 1.1 recovery
+.. 09-recovery.rst  Runs 39 to 45, release 1.1 recovery
 .. ==============================================================
 
 ==============================================================
-Runs 39 to 44: clock gating, area and power recovery
+Runs 39 to 45: clock gating, area and power recovery
 ==============================================================
 
 Release 1.0 holds 77,034 cells against the sizing estimate of about
@@ -20,8 +20,8 @@ their machine, so the work was begun again from release 1.0.1.
 Run 39 rebuilds release 1.0.1 from a checkout of its tag on this
 machine, to measure the breakdown below. Runs 40 and 41 try release 1.1
 as far as global routing. Run 42 was the first whole run of release 1.1
-and was stopped in routing; run 43 is the second. Run 44
-tries a shared lift in the tree stage.
+and was stopped in routing; run 43 is the second. Runs 44
+and 45 try the lift buffers of the tree stage at their cause.
 
 1. Breakdown of release 1.0.1
 =============================
@@ -345,6 +345,39 @@ the two trees only; it is no workload figure. Cells and area leave out
 the tap cells. Run 44 went as far as global route (no overflow); it was
 not routed, since detailed routing needs the machine's whole memory and
 run 43 was routing at the time.
+
+Gates that drive all their registers (run 45)
+---------------------------------------------
+
+Run 45 tries the rest of run 44's lift at its cause: the two leaf
+buffers below most gates. With run 44's tree stage on run 43's
+placement, the step that makes gates leaf drivers removed every buffer
+level below each gate instead of one (1,272 buffers in place of 424),
+so that each gate drives its up to 30 registers itself. Two gate sizes
+were tried, each to the leaf balance, and the first to global route:
+
+==========================  ================  ================  ================
+Figure                      Run 44            Run 45, ICGx4     Run 45, ICGx8DC
+==========================  ================  ================  ================
+Lift buffers                994               761               1,296
+Registers, first to last    504.0 to 554.3    488.8 to 544.3    540.5 to 596.8
+Cells at global route       70,959            69,592            --
+                            (taps included)   (taps included)
+Flow view at global route   met               met               --
+Clock-pin slew at SS,       --                133.1 ps (ICGx4)  --
+placement estimate                            77.6 ps (BUFx12)
+==========================  ================  ================  ================
+
+With ICGx4 the tree loses 1,367 cells at global route against run 44,
+but a gate's registers see up to 133 ps of clock slew at SS in the
+placement estimate, where the BUFx12 leaves of run 43's global route
+see at most 67 ps by the same measure, and the block's bar is 60 ps at
+TT. With ICGx8DC the larger clock pins
+of the 424 gates load the tree nets above them, and the registers
+arrive at up to 597 ps, past the 560 ps of the block specification,
+section 10. Neither is taken into the flow. A gate that drives its
+registers itself would need at most about ten of them, or a buffer of
+its own below it, as now.
 
 7. Open
 =======

@@ -387,10 +387,19 @@ exist at that stage. The commit is the one whose files made the run.
      - 0
      - --
      - 197 shared and 797 leaf lift buffers (994 against 1,377), registers 504.0 to 554.3 ps; 70,624 cells, 10,561 um2 at global route (taps left out)
+   * - 45
+     - tree-stage trials on run 43's placement: gates drive all their registers (ICGx4 to global route, ICGx8DC to the leaf balance)
+     - 4d081d0 with trial changes
+     - 0 (flow view, ICGx4)
+     - 0
+     - 0
+     - 0
+     - --
+     - ICGx4: 761 lift buffers, registers 488.8 to 544.3 ps, 69,592 cells, clock-pin slew up to 133 ps at SS (estimate); ICGx8DC: registers up to 597 ps; neither taken
 
 Runs 32 to 34 and 37 were trials of release 1.1 whose build folders and
 records were lost with their machine; release 1.1 was begun again from
-release 1.0.1 in runs 39 to 44, recorded in "Runs 39 to 44: clock
+release 1.0.1 in runs 39 to 45, recorded in "Runs 39 to 45: clock
 gating, area and power recovery".
 
 Runs 05 to 07 time the flow SDC alone, with placement or global-route
