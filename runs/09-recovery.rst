@@ -298,9 +298,34 @@ ps), more than trial i's 1,215 on run 40's placement. Global route had
 no overflow and 71,363 cells; in the flow's view it left setup at -13.8
 ps, on the enables of three clones of one gate (``_115423_``), from a
 bank entry's valid flop whose clock arrives at 564 ps to the gate's
-clock pin at 386 ps, and hold at -0.2 ps at FF. The first pass of
-detailed routing took 36 minutes and left 29,905 markers, the second 55
-minutes and 5,934.
+clock pin at 386 ps, and hold at -0.2 ps at FF.
+
+Detailed routing ended with 0 markers after four passes over the whole
+die (36, 63, 53 and 32 minutes, leaving 29,905, 5,934, 4,765 and 213
+markers) and a few short ones, about three hours in all. The trials of
+runs 44 and 45 ran beside it at 2 to 4 threads each, over the 12
+threads of the router, which slowed it; run 38's whole run of release
+1.0.1 took 2 hours 41 minutes. The closing repair then read the routed
+block with its own extraction in the four sign-off modes:
+
+========  ===================  ===================  ===================
+Mode      Setup at SS          Hold at SS           Hold at FF
+========  ===================  ===================  ===================
+func      -16.8 ps (4 misses)  +19.7 ps             -6.7 ps (4 misses)
+capture   -16.8 ps (4)         -33.7 ps (1)         -21.1 ps (5)
+mbist     -16.8 ps (4)         +19.7 ps             -6.7 ps (4)
+shift     +946.3 ps            -369.7 ps (56)       -230.7 ps (62)
+========  ===================  ===================  ===================
+
+The setup misses are the enables of ``_115423_`` and two of its clones,
+as at global route, and one APB syndrome register (-11.6 ps). The shift
+misses are the first stages of the synchronizers that ``tck`` clocks in
+shift, and the capture miss at SS is the scan input of ``pready_q``.
+The repair swapped three cells to a faster threshold (setup +8.3 ps in
+its own view), placed hold cells ahead of 125 endpoints, and put 512
+new or resized cells in, with 854 nets to route again. Its routing
+session was in its first pass when this record was written, and the
+final stage, the sign-off run and the own checks of run 43 had not run.
 
 6. Shared lift (run 44)
 =======================
@@ -382,10 +407,17 @@ its own below it, as now.
 7. Open
 =======
 
-- No whole run of release 1.1 has finished, so the sign-off verdict,
+- No whole run of release 1.1 has finished: run 43 was in the routing
+  of its closing repair when this was written. The sign-off verdict,
   the final cells, area and power, the slacks with the corner-scaled
-  SRAM timing, IR drop, the own checks and the recovery figures against
-  release 1.0.1 are not measured.
+  SRAM timing after repair, IR drop, the own checks and the recovery
+  figures against release 1.0.1 are not measured. Run 43's routed
+  database (before the closing repair) is kept in its build folder,
+  from which ``make signoff`` goes on at the closing repair.
+- At the routed block, before the closing repair, the enables of one
+  group of gate clones miss setup by up to 16.8 ps, because the gates'
+  clock pins, one level up the tree, arrive about 180 ps before the
+  launching registers' clocks.
 - The shared lift of run 44 is in the flow after release 1.1's commit,
   and has run to global route only; it still leaves 994 lift buffers,
   because the tree builder puts two leaf buffers below most gates and

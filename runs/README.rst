@@ -377,7 +377,7 @@ exist at that stage. The commit is the one whose files made the run.
      - -0.2
      - 0
      - --
-     - tree stage 1,377 lift buffers, registers 504.5 to 554.3 ps; 71,363 cells at global route; routing when this row was written
+     - tree stage 1,377 lift buffers, registers 504.5 to 554.3 ps; 71,363 cells at global route; detailed routing 0 markers (about 3 hours); before the closing repair -16.8 ps setup (gate enables), -33.7 ps hold at SS (capture), -369.7 ps in shift (synchronizer first stages); the closing repair's routing was running when this row was written
    * - 44
      - tree-stage trial on run 43's placement: lift shared on tree nets, to global route
      - 72d3ba8 with the shared lift

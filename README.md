@@ -199,22 +199,32 @@ Release 1.1, in progress on the main branch and not signed off
   the core registers arrived at 603 to 638 ps against the 560 ps of the
   block specification, section 10. Gates are now cloned to at most 30
   registers and made leaf drivers, and on run 40's placement the core
-  registers arrive at 503 to 539 ps (run 41, trial i). This tree stage
-  has reached global route only (no overflow, 70,953 cells);
+  registers arrive at 503 to 539 ps (run 41, trial i), and on run 43's
+  placement at 504.5 to 554.3 ps with 1,377 lift buffers;
 - at global route 1.1 has 71,042 cells against 1.0.1's 76,804 (5,762
   fewer), but only 1.5% less cell area (10,599 against 10,756 um2),
   because the hold cells, lift buffers and gates take back most of the
   area of the removed hold logic (runs/09-recovery.rst, section 4);
 - the first whole run of 1.1 (run 42, with the tree stage of 1.0.1)
-  was stopped in detailed routing; run 43, one `make signoff` from an
-  empty build folder in a clean checkout of 72d3ba8 with the tree stage
-  of f5a4521, was routing when this was written (1,377 lift buffers,
-  registers 504.5 to 554.3 ps, 71,363 cells at global route);
+  was stopped in detailed routing. Run 43, one `make signoff` from an
+  empty build folder in a clean checkout of 72d3ba8, routed with 0
+  markers in about three hours; its closing repair read -16.8 ps of
+  setup at SS on the enables of one group of gate clones, and hold
+  misses at FF and in shift that it mends with hold cells, and was
+  routing its 512 new or resized cells when this was written. Its final
+  stage, sign-off run and own checks have not run, so 1.1 has no
+  sign-off verdict, final figures or power yet (runs/09-recovery.rst,
+  section 5);
 - the tree stage now shares lift buffers: a tree net whose leaves all
   need a lift takes it once (run 44, on run 43's placement: 994 lift
   buffers against 1,377, the same register arrivals, 70,624 cells and
   10,561 um2 at global route against 71,028 and 10,655 um2, taps left
-  out). It follows 72d3ba8 and has run to global route only.
+  out, and timing met in the flow view where run 43 missed by 13.8 ps).
+  It follows 72d3ba8 (4d081d0) and has run to global route only;
+- gates that drive all their registers themselves (run 45) need 761
+  lift buffers, but as ICGx4 they give up to 133 ps of clock slew at
+  the registers at SS, and as ICGx8DC the registers arrive at up to
+  597 ps, so neither is in the flow.
 
 Open, and weaknesses:
 
