@@ -126,12 +126,20 @@ proc box_list {box} { list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }
 # Supply pins at the bump sites
 # ==============================================================
 
-# Bump sites of the block specification, section 9.2, from the core's
-# lower-left corner. The sites of a row alternate between the rails,
-# starting with VDD at the first column of the lowest row. Each pad
-# footprint joins the M9 straps of its net that lie wholly inside it.
-set bump_columns {37.75 87.75 137.75 187.75}
-set bump_rows    {20.2 70.2 120.2}
+# Bump sites of the block specification, section 9.2: rows at the
+# core's centre and 50 um either side, columns 25 and 75 um either side
+# of the centre, the rule by which make feed-points places the feed
+# points. They are taken from the core here, as offsets from its
+# lower-left corner, so that they follow the outline. The sites of a
+# row alternate between the rails, starting with VDD at the first
+# column of the lowest row. Each pad footprint joins the M9 straps of
+# its net that lie wholly inside it.
+set core_width  [expr {([$core xMax] - [$core xMin]) / double($dbu)}]
+set core_height [expr {([$core yMax] - [$core yMin]) / double($dbu)}]
+set bump_columns {}
+foreach offset {-75.0 -25.0 25.0 75.0} { lappend bump_columns [expr {$core_width / 2 + $offset}] }
+set bump_rows {}
+foreach offset {-50.0 0.0 50.0} { lappend bump_rows [expr {$core_height / 2 + $offset}] }
 set pad          25.0
 
 set straps {}
