@@ -154,3 +154,5 @@ views-cases: $(VIEW_FILES) $(VIEW_CHECK)/database.txt $(VIEW_CHECK)/sdc_func.clo
 	    CHECK_CLOCKS=$(VIEW_CHECK)/sdc_func.clocks CHECK_FAULT=tests/cases/views_sdc_lost_clock.tcl $(VIEW_TOOL) scripts/check_views_sdc.tcl)
 	$(call view_refuse,tests/cases/views_sdc_renamed_pin.tcl,CHECK_DESIGN=$(VIEW_DB) CHECK_SDC=$(VIEW_DIR)/$(DESIGN)_func.sdc \
 	    CHECK_CLOCKS=$(VIEW_CHECK)/sdc_func.clocks CHECK_FAULT=tests/cases/views_sdc_renamed_pin.tcl $(VIEW_TOOL) scripts/check_views_sdc.tcl)
+	$(call view_refuse,tests/cases/views_sdc_large_derate.tcl,CHECK_DESIGN=$(VIEW_DB) CHECK_SDC=$(VIEW_DIR)/$(DESIGN)_func.sdc \
+	    CHECK_CLOCKS=$(VIEW_CHECK)/sdc_func.clocks CHECK_FAULT=tests/cases/views_sdc_large_derate.tcl $(VIEW_TOOL) scripts/check_views_sdc.tcl)

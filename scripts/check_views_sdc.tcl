@@ -33,17 +33,35 @@ close $copy
 # ==============================================================
 
 # Every warning of the reader counts, since an unmatched name in an SDC
-# is only a warning and leaves its constraint out.
+# is only a warning and leaves its constraint out. One kind alone is
+# taken: the reader warns of each derating factor over 2.0 (STA-0469)
+# and applies it, and the SRAM hold checks at FF carry a factor of 2.44
+# (block specification, section 11.3). Each such warning must answer a
+# check derate of an SRAM macro in the text, one for one; a factor over
+# 2.0 on anything else, or one warning more or less, fails.
 set status [catch {tee -variable log -quiet [list read_sdc $copy_name]} message]
 file delete $copy_name
 set warnings [regexp -all -line -inline {^\[(?:WARNING|ERROR) .*$} $log]
 set commands [llength [lsearch -all -regexp [split $sdc_text \n] {^\s*[a-z_]+\s}]]
+set macro_masters {fakeram7_64x256 fakeram7_64x21 fakeregfile_64x64}
+set macro_derates 0
+foreach line [split $sdc_text \n] {
+    if {![regexp {^\s*set_timing_derate((?:\s+-[a-z_]+)*)\s+([0-9.]+)\s*(.*)$} $line -> flags factor objects]} continue
+    if {$factor <= 2.0 || [lsearch -exact $flags -cell_check] < 0} continue
+    if {[regexp {^\[get_lib_cells \{(\w+)/(\w+)\}\]$} $objects -> library master]
+        && $library eq $master && $master in $macro_masters} {
+        incr macro_derates
+    }
+}
+set large  [lsearch -all -inline -regexp $warnings {^\[WARNING STA-0469\] derating factor greater than 2\.0\.$}]
+set others [lsearch -all -inline -not -regexp $warnings {^\[WARNING STA-0469\] derating factor greater than 2\.0\.$}]
 if {$status} {
     result objects 0 "read_sdc stopped: $message"
 } else {
-    result objects [expr {$commands > 0 && ![llength $warnings]}] \
-        [format "%d commands read, %d warnings%s" $commands [llength $warnings] \
-            [expr {[llength $warnings] ? ": [lrange $warnings 0 2]" : ""}]]
+    result objects [expr {$commands > 0 && ![llength $others] && [llength $large] == $macro_derates}] \
+        [format "%d commands read, %d warnings%s; %d factor warnings for %d SRAM check derates over 2.0" \
+            $commands [llength $others] [expr {[llength $others] ? ": [lrange $others 0 2]" : ""}] \
+            [llength $large] $macro_derates]
 }
 
 # ==============================================================
