@@ -1,5 +1,5 @@
 .. ==============================================================
-.. 09-recovery.rst  Runs 39 to 45, release 1.1 recovery
+.. 09-recovery.rst  Runs 39 to 45, release 1.1 recovery and release run
 .. ==============================================================
 
 ==============================================================
@@ -20,8 +20,10 @@ their machine, so the work was begun again from release 1.0.1.
 Run 39 rebuilds release 1.0.1 from a checkout of its tag on this
 machine, to measure the breakdown below. Runs 40 and 41 try release 1.1
 as far as global routing. Run 42 was the first whole run of release 1.1
-and was stopped in routing; run 43 is the second. Runs 44
-and 45 try the lift buffers of the tree stage at their cause.
+and was stopped in routing; run 43 is the second, and the release run
+of 1.1 (section 7). Runs 44 and 45 try the lift buffers of the tree
+stage at their cause. Section 8 gives the figures of the recovery
+against releases 1.0 and 1.0.1.
 
 1. Breakdown of release 1.0.1
 =============================
@@ -323,9 +325,10 @@ misses are the first stages of the synchronizers that ``tck`` clocks in
 shift, and the capture miss at SS is the scan input of ``pready_q``.
 The repair swapped three cells to a faster threshold (setup +8.3 ps in
 its own view), placed hold cells ahead of 125 endpoints, and put 512
-new or resized cells in, with 854 nets to route again. Its routing
-session was in its first pass when this record was written, and the
-final stage, the sign-off run and the own checks of run 43 had not run.
+new or resized cells in, with 854 nets to route again. The run was
+stopped in the first pass of that routing. ``make signoff`` in the same
+checkout then went on from the closing repair, which made the same
+edits again (512 cells, 854 nets), and section 7 gives the rest.
 
 6. Shared lift (run 44)
 =======================
@@ -404,26 +407,173 @@ section 10. Neither is taken into the flow. A gate that drives its
 registers itself would need at most about ten of them, or a buffer of
 its own below it, as now.
 
-7. Open
+7. Run 43 to sign-off: release 1.1
+==================================
+
+The closing repair's routing ended with 0 markers after seven
+iterations of the router, 2 hours 12 minutes at 12 threads (45, 44,
+20 and 19 minutes, leaving 2,005, 1,425, 1,403 and 13 markers, then
+three short ones). The router takes the whole routed die again from its
+first iteration, so the repair's routing costs as much as the later
+passes of the main routing. The repair's own extraction then read, in
+every mode, setup +7.9 ps at SS and hold +2.3 ps at FF, with shift at
++946.3 ps of setup and +21.1 / +2.3 ps of hold at SS / FF. The final
+database holds 71,875 cells (10,712.7 um2, taps left out) at 59.7%
+utilization, SLVT 0.6% of the cells.
+
+The whole sign-off run of ``make signoff`` then passed 28 checks and
+failed one, record, which compares the main figures with
+runs/signoff.csv, then release 1.0.1's: die, core and cell area,
+synthesized cells, power and excepted endpoints had moved with the
+changes of 1.1, as intended. Every design check passed, with the
+corner-scaled SRAM timing in every mode. ``make views`` on the same
+database failed two of its own view checks, each a script that had not
+followed the 1.1 outline or constraints:
+
+- the LEF abstract kept release 1.0.1's bump sites as fixed offsets, so
+  four of its supply pins held no feed point (``supply`` item). The
+  sites now follow the block specification, section 9.2, from the core
+  (7be71ff);
+- the SDC view check counted every warning of the reader, and OpenSTA
+  warns of each derating factor over 2.0 (STA-0469), which the SRAM hold
+  factor of 2.44 at FF is. Each such warning must now answer an SRAM
+  check derate in the text, one for one, and the new bad case
+  views_sdc_large_derate.tcl (a factor of 2.5 on a buffer) fails the
+  item (e5f1e79).
+
+No layout stage reads either file. ``signoff run --record`` on run 43's
+build ended SIGNOFF PASS (28 checks) and wrote runs/signoff.csv, which
+is committed as df9b631, the release commit. In a checkout of df9b631
+on run 43's build folder, ``make signoff`` found every stage's inputs
+unchanged, ran no layout stage, and ran the whole sign-off run and the
+own checks:
+
+======================================  ==============================================
+Run (commit df9b631, run 43's build)    Verdict
+======================================  ==============================================
+``make signoff``, whole sign-off run    SIGNOFF PASS: 29 passed; not applicable:
+                                        frozen, antenna, rebuilt, levels, faults
+``signoff run --release``               SIGNOFF PASS: 29 passed; not applicable:
+                                        frozen, antenna, rebuilt, levels, faults
+``signoff run --record`` (on 7be71ff's  SIGNOFF PASS: 28 passed; wrote
+checkout, same build)                   runs/signoff.csv (record not applicable)
+own checks (``make checks``)            every item passes but ``core_skew``
+                                        of the clock-tree check (69 ps, at
+                                        most 60); shift hops +21.1 / +3.4
+                                        ps over 2,756 hops; ``make
+                                        macro-timing`` not reached
+======================================  ==============================================
+
+signoff/pending was empty in every run. The lock comparison passed in
+each, the checkout standing beside the locked limits. Both sign-off
+runs give the same figures: setup +4.2 ps at SS in func, capture and
+mbist, +946.3 ps in shift; hold +2.3 ps at FF (func, capture, shift),
++3.4 ps in mbist; IR drop 1.88% on VDD and 1.89% on VSS; clock-pin slew
+54.9 ps at TT; port skew on ``clk`` 15.3 ps at SS; 66.022 mW on the
+workload at TT. Slack, power and IR rest on the typical-only SRAM views
+and are estimates.
+
+The own clock-tree check fails its ``core_skew`` item: the core
+registers arrive at 490 to 559 ps at SS with the final parasitics, 69
+ps of skew against the 60 ps of the block specification, section 10,
+while insertion (at most 560 ps) and the SRAM lead (63 ps, 30 to 70 ps)
+pass. A session on run 43's final database gives the two ends: the
+earliest core registers are write-register flops of lane 3 below clone
+51 of gate ``_115430_`` (489.7 ps), the latest those of lane 0 below
+clone 249 of gate ``_115484_`` (559.0 ps); the 1st to 99th percentile
+is 493.0 to 545.5 ps (52.4 ps). The tree stage balanced the leaves on
+placement parasitics, where the registers came at 504.5 to 554.3 ps,
+and routing and the closing repair moved the two ends by 15 and 5 ps.
+The sign-off command's clocks check, which bounds port skew and
+clock-pin slew, passes.
+
+8. Figures of the recovery
+==========================
+
+The table below gives release 1.0 (run 26), release 1.0.1 (run 38; the
+power groups from run 39, which rebuilt it with the same sign-off
+power) and release 1.1 (run 43). Power is the sign-off workload at TT
+on the same power model; slack, power and IR are estimates.
+
+==============================  ==================  ==================  ==================
+Figure                          1.0 (run 26)        1.0.1 (runs 38/39)  1.1 (run 43)
+==============================  ==================  ==================  ==================
+Cells after synthesis           74,854              74,842              65,262
+Final cells                     77,034              77,086              71,875
+Final cell area                 10,762 um2          10,781.8 um2        10,712.7 um2
+Die                             33,260 um2          33,260 um2          31,932 um2
+Core                            31,660.8 um2        31,660.8 um2        30,367.5 um2
+Power, total                    68.389 mW           68.792 mW           66.022 mW
+Macros                          45.6 mW             45.621 mW           45.621 mW
+Registers, with clock pins      10.0 mW             10.034 mW           5.137 mW
+Clock tree                      5.9 mW              6.558 mW            9.392 mW
+Registers and clock tree        15.9 mW             16.59 mW            14.53 mW
+Combinational                   --                  6.580 mW            5.872 mW
+Leakage (within the groups)     1.6 mW              1.605 mW            1.623 mW
+Worst setup (SS)                +21.8 ps            +13.0 ps            +4.2 ps
+Worst hold (FF)                 +1.9 ps             +1.9 ps             +2.3 ps
+Static IR drop, VDD / VSS       1.86% / 1.94%       1.87% / 1.94%       1.88% / 1.89%
+Clock-pin slew at TT            53.2 ps             57.4 ps             54.9 ps
+Core registers at SS            479 to 522 ps       475 to 526 ps       490 to 559 ps
+==============================  ==================  ==================  ==================
+
+The cell aim is met: 5,159 fewer final cells than release 1.0 (at
+least 4,000 asked). The cell area falls by only 0.5% against 1.0.1,
+and the die by 4.0%, because the hold cells (4,598, 467.8 um2), the
+clock-tree cells (3,074, 666.9 um2, against 874 and 199.4 um2) and the
+424 ICGx4 (130.1 um2) take back most of the 764 um2 of hold logic that
+the enables remove (``make breakdown`` on run 43's final database).
+
+The power aim is missed: registers and clock tree draw 14.53 mW, 8.6%
+below release 1.0's 15.9 mW and 12.4% below 1.0.1's 16.59 mW, where a
+third (at most 10.6 mW) was the aim. The register group falls as
+expected, by half (10.03 to 5.14 mW), but the clock tree rises by 2.83
+mW. A session on run 43's final database sorts the tree's buffers by
+whether a clock gate lies above them, with the sign-off run's power of
+each instance:
+
+====================================  =====  ==========
+Clock-tree buffers (run 43)           Cells  Power (mW)
+====================================  =====  ==========
+Lift buffers on free-running leaves   550    3.935
+Lift buffers below a gate             827    0.508
+Tree builder's, free-running          297    2.995
+Tree builder's, below a gate          848    0.436
+Clock gates (ICGx4)                   424    0.384
+====================================  =====  ==========
+
+Below a gate the tree costs little, as intended. The cost is the 550
+lift buffers that delay the free-running leaves, which run on every
+cycle: they draw 3.9 mW, and without them registers and clock tree
+would come to about 10.6 mW. The free leaves need them because the
+gated leaves arrive later (median 493 ps against 458 ps, section 6):
+each gate adds its own delay and the two leaf buffers that the tree
+builder puts below it. Three attempts at the lift were made (sections
+4 to 6): gates as leaf drivers one level up (run 43, 1,377 lift
+buffers), the lift shared on tree nets (run 44, 994, of which 181 on
+gate outputs and 16 above free leaves, so that it would save mostly
+gated buffers and little workload power; to global route only), and
+gates that drive their registers themselves (run 45, clock-pin slew up
+to 133 ps or insertion up to 597 ps). The way on that the record
+points to is to bring the gated leaves earlier rather than the free
+ones later: gates of at most about ten registers driving them without
+a buffer, or the free leaves' lift taken once on the tree nets above
+them.
+
+9. Open
 =======
 
-- No whole run of release 1.1 has finished: run 43 was in the routing
-  of its closing repair when this was written. The sign-off verdict,
-  the final cells, area and power, the slacks with the corner-scaled
-  SRAM timing after repair, IR drop, the own checks and the recovery
-  figures against release 1.0.1 are not measured. Run 43's routed
-  database (before the closing repair) is kept in its build folder,
-  from which ``make signoff`` goes on at the closing repair.
-- At the routed block, before the closing repair, the enables of one
-  group of gate clones miss setup by up to 16.8 ps, because the gates'
-  clock pins, one level up the tree, arrive about 180 ps before the
-  launching registers' clocks.
-- The shared lift of run 44 is in the flow after release 1.1's commit,
-  and has run to global route only; it still leaves 994 lift buffers,
-  because the tree builder puts two leaf buffers below most gates and
-  the free leaves arrive up to 114 ps before the 97th percentile.
-- The expected gains of section 1 are estimates before layout.
+- The own clock-tree check of release 1.1 fails ``core_skew``: 69 ps
+  against 60 ps at SS (section 7). The sign-off command passes.
+- The power aim is missed: registers and clock tree 14.53 mW against at
+  most 10.6 mW, from the lift buffers of the free-running leaves
+  (section 8).
+- The closing repair's routing takes 2 hours 12 minutes, since the
+  router works over the whole die again for 854 nets.
+- The shared lift of run 44 is in the flow after release 1.1 (4d081d0)
+  and has run to global route only.
+- The expected gains of section 1 were estimates before layout; section
+  8 gives the measured ones.
 - Control mutant 109 on the new APB launch condition survives the
   locked testbench; only the project's equivalence check refuses it.
-- Release 1.1 is not made: no views, no ``--release`` or ``--record``
-  run, no release note and no tag v1.1.
+- ``make sdf-bist sdf-loc`` was not run on a 1.1 build.

@@ -372,12 +372,12 @@ exist at that stage. The commit is the one whose files made the run.
    * - 43
      - ``make signoff`` from an empty build folder in a clean checkout, 8 threads
      - 72d3ba8
-     - -13.8 at global route (flow view)
-     - -24.9
-     - -0.2
+     - +4.2 (sign-off; -13.8 at global route, flow view)
      - 0
-     - --
-     - tree stage 1,377 lift buffers, registers 504.5 to 554.3 ps; 71,363 cells at global route; detailed routing 0 markers (about 3 hours); before the closing repair -16.8 ps setup (gate enables), -33.7 ps hold at SS (capture), -369.7 ps in shift (synchronizer first stages); the closing repair's routing was running when this row was written
+     - +2.3
+     - 0
+     - 0
+     - tree stage 1,377 lift buffers, registers 504.5 to 554.3 ps; 71,363 cells at global route; detailed routing 0 markers (about 3 hours); before the closing repair -16.8 ps setup (gate enables), -33.7 ps hold at SS (capture), -369.7 ps in shift (synchronizer first stages); resumed at the closing repair: its routing 0 markers in 2 h 12 min; final 71,875 cells, 10,712.7 um2; sign-off +4.2 ps setup at SS, +2.3 ps hold at FF, IR 1.88/1.89%, 66.02 mW; release 1.1 on df9b631 (SIGNOFF PASS, also under --release); own check core skew 69 ps against 60 ps
    * - 44
      - tree-stage trial on run 43's placement: lift shared on tree nets, to global route
      - 72d3ba8 with the shared lift
@@ -421,7 +421,7 @@ builds from an empty folder, the closing repair's routing and release
 corrections of release 1.0.1, tried from the closing repair on run 26's
 routed database, the two stops of the first whole run with them, the
 slew and routing-stop fixes of the closing repair, and the release
-run). signoff.csv holds the figures of run 38, written by ``signoff run
---record`` on run 38's build, bist_results.txt the per-macro BIST faults on the final netlist of
+run). signoff.csv holds the figures of run 43 (release 1.1), written by
+``signoff run --record`` on run 43's build, bist_results.txt the per-macro BIST faults on the final netlist of
 run 38, and bist_sdf_results.txt the same with SDF delays at SS and FF
 on the final database of run 28.

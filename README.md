@@ -11,89 +11,85 @@ March C- memory BIST and an IEEE 1149.1 TAP.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the final GDS of run 38 (commit 748e53b, release 1.0.1),
+The picture is the final GDS of run 43 (release 1.1, commit df9b631),
 drawn by `make picture`: the standard-cell rows in blue (M1), the M5
 routing in red, and the SRAM macros dark with their names, since their
 GDS views are empty. The four data macros lie along the north edge, the
 four check macros below them, the four staging macros in the south
 band, and the APB, TAP and scan pins on the west edge.
 
-**Status: signed off, release 1.0.1.**
-One `make signoff` from an empty build folder in a clean checkout of
-commit 748e53b (run 38) ends SIGNOFF PASS with signoff/pending empty,
-and every own check passes on its final views; `make views` writes and
-reads back every hand-off view of that build. `signoff run --release`
-on the same views, from a checkout of 748e53b beside the locked limits,
-ends SIGNOFF PASS as well (29 checks passed, the lock comparison among
-them), and `signoff run --record` on them (27 passed) wrote
-runs/signoff.csv.
-Commit 748e53b is tagged v1.0.1 and doc/release-1.0.1.rst is its
-release note; commit 727a57a (run 26) stays tagged v1.0, with
-doc/release-1.0.rst. The RTL of the main branch is frozen (block
-specification, section 12.5), and release 1.0.1 changes none of it.
+**Status: release 1.1 signed off by the sign-off command, with two
+listed misses.** Run 43 is one `make signoff` from an empty build
+folder in a clean checkout of 72d3ba8, stopped once in the closing
+repair's routing and resumed there in the same checkout. Release 1.1
+is commit df9b631, which adds three commits that no layout stage reads
+(the LEF abstract's bump sites, the SDC view check, and runs/signoff.csv
+as `signoff run --record` wrote it on run 43's build). In a checkout of
+df9b631 on run 43's build, `make signoff` ran no layout stage again and
+ends SIGNOFF PASS (29 checks) with signoff/pending empty, and `signoff
+run --release` ends SIGNOFF PASS (29 checks, the lock comparison among
+them). Commit df9b631 is tagged v1.1 and doc/release-1.1.rst is its
+release note. The misses: the own clock-tree check fails its core skew
+item (69 ps against the 60 ps of the block specification, section 10),
+and registers plus clock tree draw 14.53 mW, 8.6% below release 1.0,
+where a third was the aim (runs/09-recovery.rst, sections 7 and 8).
+`make views` on run 43's build wrote and read back the GDS, LEF,
+netlists, SPEF and SDCs; its Liberty models were still being made
+when this was written, and the bad cases of the views and own checks
+were not run on the release build.
+Release 1.0.1 (748e53b, run 38) stays tagged v1.0.1 with
+doc/release-1.0.1.rst, and release 1.0 (727a57a, run 26) v1.0 with
+doc/release-1.0.rst.
 
-Release 1.0.1 carries the hand-off corrections (one `tck` waveform for
-the tester and the timing, derated SRAM checks, `scan_en` timed against
-its windows, chain heads sized from timing, Liberty tables, SDF-annotated
-BIST and capture runs, corner-scaled SRAM timing, document corrections)
-and two fixes of the closing repair found by the first release runs: it
-moves the loads that the extracted timing reads over the slew limit
-behind a buffer of their own (run 31 failed sign-off on ten such pins
-at FF), and it takes off the wires that end on a pin at any gcell line,
-which stopped its routing with DRT-1231 (runs/08-handoff.rst, runs 31
-to 38). Run 36, a whole run with both fixes, passed as well, but its
-build was lost before its views and record were made.
-
-Release 1.1 (clock gating of the wide registers, area and power
-recovery, SRAM timing scaled to the corners in the constraints) is in
-progress on the main branch, whose RTL and constraints therefore differ
-from release 1.0.1 and are not signed off. The RTL now loads the bank's
-queue words, write register and the APB unit's holding registers under
-explicit enables, which synthesis maps to 90 functional clock gates in
-place of 11; `make rtl-equiv` proves each changed module sequentially
-equivalent to release 1.0.1, and `make clock-gates` checks the gates of
-the synthesized netlist. The mode constraints carry the corner-scaled
-SRAM timing of the block specification, section 11.3. The record of
-this work is runs/09-recovery.rst. Releases 1.0 and 1.0.1 are built
-from their tags.
+Release 1.1 gates the clocks of the wide holding registers (90
+functional clock gates over 6,932 of 10,252 flops, in place of 11),
+proves each changed RTL module sequentially equivalent to release 1.0.1
+(`make rtl-equiv`), times the SRAMs with their views scaled to each
+corner in every mode (block specification, section 11.3), and follows
+the smaller area with a smaller core. The main branch after df9b631
+also shares the tree stage's lift buffers on tree nets (4d081d0, run 44,
+to global route only), so its tree stage differs from release 1.1's and
+is not signed off.
 
 ## Targets and results
 
 Each target of the Didgeridoo-RU requirements is given against its
-measured result, from run 38 (commit 748e53b, release 1.0.1) unless the
-row says otherwise; runs/README.rst lists every run. Slack, power and IR figures
-rest on the kit's typical-only SRAM views, and IR on the limits' added
-SRAM power, so they are estimates.
+measured result, from run 43 (release 1.1, commit df9b631; layout built
+from 72d3ba8) unless the row says otherwise; runs/README.rst lists every
+run. Slack, power and IR figures rest on the kit's typical-only SRAM
+views, and IR on the limits' added SRAM power, so they are estimates.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, every mode at SS and FF | 850 MHz (1.176 ns) | worst setup +13.0 ps (func, capture and mbist at SS), +502.2 ps in shift; worst hold +3.0 ps outside shift (func and capture, FF), +1.9 ps in shift (FF) | run 38, 748e53b |
-| Setup and hold uncertainty | 35 ps, 8 ps | in every mode SDC; sdc check passes | run 38, 748e53b |
-| Port budgets | 590/650 ps in, 530/470 ps out, APB 4 ns, TAP and scan 8 ns | in every mode SDC; sdc and constrained pass; port skew at most 19.9 ps on `clk` (limit 58.8 ps) | run 38, 748e53b |
-| Core rectangle and utilization | about 1.6:1 at 56% | 225.5 x 140.4 um, 1.606:1; 56.2% at floorplan, 57.5% final | run 38, 748e53b |
-| Die area (outline at RTL freeze) | at most 33,300 um2 | 33,260 um2 | run 38, 748e53b |
-| Static IR drop per rail | at most 3% | VDD 1.87%, VSS 1.94% at 68.8 mW (estimate) | run 38, 748e53b |
-| SLVT share | at most 28% of cells | 0.1% (50 of 77,086 cells) | run 38, 748e53b |
-| Chain lengths | within one flop | 16 chains of 634 and 635 flops; flush and pattern through every chain of the final netlist, also driven from the STIL description | run 38, 748e53b |
-| Shift at 50 MHz | closed | setup +502.2 ps at SS; hold +1.9 ps at FF; every branch change of every chain (1,347 hops) at least +21.3 ps of hold at SS and +7.0 ps at FF, at the tester's `tck` (`make shift-hops`) | run 38, 748e53b |
-| Launch-on-capture | two core-clock pulses from the pulse controller | two pulses one period apart at every enabled register clock net, count 2 in SCAN_CTRL, and the unloaded state equal to the scan-inserted netlist's capture bit by bit (`make loc`, zero delay); with SDF delays at SS and FF the unload equals a zero-delay run in the same simulator (run 28, 5b3d82d) | run 38, 748e53b |
-| Clock trees at SS (block specification, section 10) | core insertion at most 560 ps, skew at most 60 ps, SRAM clocks 30 to 70 ps early | core 475 to 526 ps, skew 51 ps, SRAM clocks 43 ps early; APB 134 to 137 ps, TAP 169 to 204 ps | run 38, 748e53b |
-| Clock-pin slew | at most 60 ps at TT | 57.4 ps worst | run 38, 748e53b |
-| BIST on every macro | passes on the final routed netlist | 12 of 12 pass, and a stuck-at 1 and a stuck-at 0 planted in each macro are each flagged on that macro alone (runs/bist_results.txt); the same with SDF delays at SS and FF (runs/bist_sdf_results.txt, run 28, 5b3d82d) | run 38, 748e53b |
-| DRC, LVS, routing | clean | DRC: 0 judged markers in the 69 of 345 windows that the deck ran on (markers in 16 rules that stock blocks also break are not judged; the SRAMs are black boxes); LVS clean; 0 router markers, no open or short | run 38, 748e53b |
-| Line updates | at least 2,000 per kcycle | 2001 | run 38, 748e53b |
-| Cells | about 50,000 (sign-off ceiling 100,000) | 74,842 after synthesis, 77,086 final (release 1.0: 77,034) | run 38, 748e53b |
+| Core clock, every mode at SS and FF | 850 MHz (1.176 ns) | worst setup +4.2 ps (func, capture and mbist at SS, with the corner-scaled SRAM timing), +946.3 ps in shift; worst hold +2.3 ps (func, capture and shift at FF), +3.4 ps in mbist | run 43, df9b631 |
+| Setup and hold uncertainty | 35 ps, 8 ps | in every mode SDC; sdc check passes | run 43, df9b631 |
+| Port budgets | 590/650 ps in, 530/470 ps out, APB 4 ns, TAP and scan 8 ns | in every mode SDC; sdc and constrained pass; port skew at most 15.3 ps on `clk` (limit 58.8 ps) | run 43, df9b631 |
+| Core rectangle and utilization | about 1.6:1 at 56% | 219.672 x 138.24 um, 1.589:1; 55.6% at floorplan, 59.7% final | run 43, df9b631 |
+| Die area (outline at RTL freeze) | at most 33,300 um2 | 31,932 um2 (release 1.0.1: 33,260) | run 43, df9b631 |
+| Static IR drop per rail | at most 3% | VDD 1.88%, VSS 1.89% at 66.0 mW (estimate) | run 43, df9b631 |
+| SLVT share | at most 28% of cells | 0.6% (426 of 71,875 cells) | run 43, df9b631 |
+| Chain lengths | within one flop | 16 chains of 634 and 635 flops; flush and pattern through every chain of the final netlist, also driven from the STIL description | run 43, df9b631 |
+| Shift at 50 MHz | closed | setup +946.3 ps at SS; hold +2.3 ps at FF; every branch change of every chain (2,756 hops) at least +21.1 ps of hold at SS and +3.4 ps at FF (`make shift-hops`) | run 43, df9b631 |
+| Launch-on-capture | two core-clock pulses from the pulse controller | two pulses one period apart at every enabled register clock net, and the unloaded state equal to the scan-inserted netlist's capture bit by bit (`make loc`, zero delay); not run with SDF delays on a 1.1 build | run 43, df9b631 |
+| Clock trees at SS (block specification, section 10) | core insertion at most 560 ps, skew at most 60 ps, SRAM clocks 30 to 70 ps early | **miss**: core 490 to 559 ps, skew 69 ps (1st to 99th percentile 493.0 to 545.5 ps); SRAM clocks 63 ps early; APB 136 to 163 ps, TAP 90 to 117 ps | run 43, df9b631 |
+| Clock-pin slew | at most 60 ps at TT | 54.9 ps worst | run 43, df9b631 |
+| BIST on every macro | passes on the final routed netlist | 12 of 12 pass, and a stuck-at 1 and a stuck-at 0 planted in each macro are each flagged on that macro alone | run 43, df9b631 |
+| DRC, LVS, routing | clean | DRC: 0 judged markers in the 69 of 345 windows that the deck ran on (markers in 17 rules that stock blocks also break are not judged; the SRAMs are black boxes); LVS clean; 0 router markers | run 43, df9b631 |
+| Line updates | at least 2,000 per kcycle | 2001 | run 43, df9b631 |
+| Cells | about 50,000 (sign-off ceiling 100,000) | 65,262 after synthesis, 71,875 final (release 1.0: 77,034) | run 43, df9b631 |
+| Recovery: final cells | at least 4,000 fewer than 1.0's 77,034 | 5,159 fewer | run 43, df9b631 |
+| Recovery: registers and clock tree | down a third from 15.9 mW (run 26) | **miss**: 14.53 mW (registers 5.14, clock tree 9.39) of 66.02 mW; 8.6% down | run 43, df9b631 |
 
-Against release 1.0 (run 26, 727a57a), run 38 has 8.8 ps less setup
-slack (+21.8 ps before), 52 more cells (77,034) and 20 um2 more cell
-area (10,762 um2), 68.8 mW against 68.4 mW at TT, and the same IR drop
-within 0.01 points; its clock-pin slew is 57.4 ps against 53.2 ps. Run
-38 repeats run 36's sign-off figures to every digit, as both ran the same
-flow files at the same thread count.
+Against release 1.0.1 (run 38, 748e53b), run 43 has 8.8 ps less setup
+slack (+13.0 ps before), 5,211 fewer cells (77,086) and 69 um2 less
+cell area (10,781.8 um2), a die 4.0% smaller, 66.0 mW against 68.8 mW
+at TT, and the same IR drop within 0.06 points; its clock-pin slew is
+54.9 ps against 57.4 ps (runs/09-recovery.rst, section 8).
 
 The function group of the sign-off command passes: eleven bench runs,
-98.3% of lines and 95.3% of branches covered, 30 of 30 mutants (20 of 20
-in control logic) caught. Its gate-level check (gatesim) runs the same
+98.43% of lines and 95.52% of branches covered, 30 of 30 mutants and
+18 of 20 control mutants caught (run 43; release 1.0.1: 98.3%, 95.3%
+and 20 of 20; the two survivors are listed below). Its gate-level check (gatesim) runs the same
 eleven testbench runs on the synthesized netlist and on the final
 netlist as sign-off exports it from the final database, each from three
 random starts and from all ones. The TAP run among them reads IDCODE,
@@ -135,7 +131,7 @@ Closed, at the commits named in runs/README.rst:
 - release 1.0.1: run 38, one `make signoff` and `make views` from a
   clean checkout of 748e53b, SIGNOFF PASS with 28 checks and
   signoff/pending empty, every own check passing on its final netlist;
-  doc/release-1.0.1.rst, tag v1.0.1 on 748e53b; runs/signoff.csv holds
+  doc/release-1.0.1.rst, tag v1.0.1 on 748e53b; runs/signoff.csv held
   run 38's figures, written by `signoff run --record` on run 38's build
   (SIGNOFF PASS, 27 checks; the record itself not applicable); CI (.ci/run) passed in a fresh clone of
   748e53b, with 4 threads.
@@ -179,8 +175,8 @@ release run 38 (runs/08-handoff.rst):
 - every layout session takes its thread count from the command line, and
   a change of constraints/tck.sdc restarts the layout stages (6f08604).
 
-Release 1.1, in progress on the main branch and not signed off
-(runs/09-recovery.rst):
+Release 1.1 (run 43, commit df9b631, tag v1.1; runs/09-recovery.rst
+and doc/release-1.1.rst):
 
 - the holding registers of the bank lanes and the APB unit load under
   explicit enables; synthesis makes 90 functional clock gates in place
@@ -206,21 +202,21 @@ Release 1.1, in progress on the main branch and not signed off
   because the hold cells, lift buffers and gates take back most of the
   area of the removed hold logic (runs/09-recovery.rst, section 4);
 - the first whole run of 1.1 (run 42, with the tree stage of 1.0.1)
-  was stopped in detailed routing. Run 43, one `make signoff` from an
-  empty build folder in a clean checkout of 72d3ba8, routed with 0
-  markers in about three hours; its closing repair read -16.8 ps of
-  setup at SS on the enables of one group of gate clones, and hold
-  misses at FF and in shift that it mends with hold cells, and was
-  routing its 512 new or resized cells when this was written. Its final
-  stage, sign-off run and own checks have not run, so 1.1 has no
-  sign-off verdict, final figures or power yet (runs/09-recovery.rst,
-  section 5);
+  was stopped in detailed routing. Run 43 routed with 0 markers, its
+  closing repair mended the gate-enable setup and the hold misses in
+  its routing (2 hours 12 minutes), and its sign-off run passed every
+  design check; it failed only the record check against release
+  1.0.1's figures until `signoff run --record` renewed them. Two view
+  checks that had not followed 1.1 were mended: the LEF abstract's bump
+  sites (7be71ff) and the SDC check's warnings on the SRAM hold derate
+  of 2.44 (e5f1e79, with one new bad case). On df9b631 `make signoff`
+  and `--release` end SIGNOFF PASS (runs/09-recovery.rst, section 7);
 - the tree stage now shares lift buffers: a tree net whose leaves all
   need a lift takes it once (run 44, on run 43's placement: 994 lift
   buffers against 1,377, the same register arrivals, 70,624 cells and
   10,561 um2 at global route against 71,028 and 10,655 um2, taps left
   out, and timing met in the flow view where run 43 missed by 13.8 ps).
-  It follows 72d3ba8 (4d081d0) and has run to global route only;
+  It follows release 1.1 (4d081d0) and has run to global route only;
 - gates that drive all their registers themselves (run 45) need 761
   lift buffers, but as ICGx4 they give up to 133 ps of clock slew at
   the registers at SS, and as ICGx8DC the registers arrive at up to
@@ -228,6 +224,20 @@ Release 1.1, in progress on the main branch and not signed off
 
 Open, and weaknesses:
 
+- release 1.1 misses the core skew of the clock-tree plan: 69 ps
+  against 60 ps at SS on run 43's final database (the own clock-tree
+  check fails `core_skew`), with insertion within 560 ps; the two ends
+  are write-register flops below gate clones, and the leaf balance
+  works on placement parasitics;
+- release 1.1 misses the power aim of the recovery: registers and clock
+  tree 14.53 mW against at most 10.6 mW; the 550 lift buffers of the
+  free-running leaves draw 3.9 mW (runs/09-recovery.rst, section 8);
+- on the release build, `make macro-timing` and `make sdf-bist sdf-loc
+  sdf-cases` were not run, since `make signoff` stops after the failed
+  own check before its macro-timing step; the sign-off command times
+  the SRAM paths with the corner-scaled constraints in every mode;
+- the closing repair's routing takes about two hours, as the router
+  works over the whole die again;
 - in release 1.0.1, at the corner-scaled SRAM timing every write path
   into a macro misses hold at FF, by up to 56 ps in run 28 (write-back
   into the bank check macros) and 64.0 ps in runs 31, 36 and 38 (staging
@@ -259,8 +269,8 @@ Open, and weaknesses:
   project has read it;
 - the results file of `make bist-faults` is named with the newest commit
   that touched the flow, not with the commit that built the database;
-- the cell count is about 54% over the estimate: 74,842 after synthesis
-  and 77,034 final against about 50,000;
+- the cell count is about 44% over the estimate: 65,262 after synthesis
+  and 71,875 final in release 1.1 against about 50,000;
 - a lost `cmp_valid` strobe is not detected by the block (review row M1);
 - the throughput figure sits exactly on its ceiling of 2,000;
 - the early IR analysis errs high (3.67% and 3.82% against sign-off's
