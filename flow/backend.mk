@@ -6,7 +6,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 BACKEND_TCL  := flow/corners.tcl flow/clock_gate_views.sh
 ECO_TCL      := flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl flow/eco_dr.tcl
 
-.PHONY: cts route eco final
+.PHONY: cts route eco balance final
 
 # ==============================================================
 # Clock trees
@@ -54,10 +54,25 @@ $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha
 eco: $(BUILD)/eco/$(DESIGN).odb
 
 # ==============================================================
+# Leaf balance of the core tree by threshold voltage
+# ==============================================================
+
+# Swaps only the threshold voltage of clock cells, on the closing
+# repair's wires and parasitics, and times every mode after.
+$(BUILD)/balance/inputs.sha: $(BUILD)/eco/$(DESIGN).odb FORCE
+	$(call stamp,$< $(BUILD)/eco/after.spef flow/setup.tcl flow/balance.tcl flow/mode_sta.tcl flow/corners.tcl $(wildcard constraints/*.sdc))
+
+$(BUILD)/balance/$(DESIGN).odb: $(BUILD)/balance/inputs.sha
+	$(OPENROAD) flow/balance.tcl > $(@D)/balance.log 2>&1 || { tail -20 $(@D)/balance.log; exit 1; }
+	@grep -E '^Balance' $(@D)/balance.log
+
+balance: $(BUILD)/balance/$(DESIGN).odb
+
+# ==============================================================
 # Final database, netlist, GDS and picture
 # ==============================================================
 
-$(BUILD)/final/inputs.sha: $(BUILD)/eco/$(DESIGN).odb FORCE
+$(BUILD)/final/inputs.sha: $(BUILD)/balance/$(DESIGN).odb FORCE
 	$(call stamp,$< $(BACKEND_TCL) flow/final.tcl $(SDC))
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha
