@@ -77,11 +77,18 @@ section 2; integration notes, section 9), built by ``make signoff`` and
 ``make views`` into ``build/`` and each read back by its own check.
 On run 43's build, ``make views`` wrote the GDS, LEF abstract,
 netlists, SPEF and mode SDCs, and each of their checks passed once
-7be71ff and e5f1e79 were in; the Liberty models at SS and TT were
-written, and the FF model and its comparison with the flat block were
-still running when this note was committed, so the Liberty check of
-release 1.1 has no result here. ``make views-cases checks-cases`` and
-``make sdf-bist sdf-loc sdf-cases`` were not run on the release build.
+7be71ff and e5f1e79 were in. The Liberty models at SS, TT and FF were
+written after this note was first committed, on the same build in
+df9b631's checkout. They read cleanly in OpenSTA and Yosys, and every
+point of their comparison with the flat block is within 5.0 ps but
+one: the setup of ``scan_in[7]`` under the strong driver (BUFx16f,
+60 fF) is 5.3 ps at SS and 5.4 ps at TT more optimistic in the model
+(4.5 ps at FF). The closing repair placed that port's only load, a
+BUFx2, 116 um from its pin, and the 26 fF of wire on the port net is
+what one pin capacitance in a table holds only approximately. The 33
+bad cases of ``make views-cases checks-cases`` each failed for their
+item on that build, and ``make macro-timing`` passed. ``make sdf-bist
+sdf-loc sdf-cases`` was not run on the release build.
 The results file of ``make bist-faults`` is named with e5f1e79, the
 newest commit that touched the flow, not with df9b631.
 
@@ -101,7 +108,8 @@ own checks                              every item passes but ``core_skew``
                                         of the clock-tree check (69 ps, at
                                         most 60); shift hops +21.1 / +3.4
                                         ps over 2,756 hops; ``make
-                                        macro-timing`` not reached
+                                        macro-timing`` not reached (run
+                                        later on the same build: passes)
 ======================================  ==============================================
 
 signoff/pending was empty in every run, the lock comparison passed in
@@ -161,7 +169,12 @@ open item and known weakness of this release. The ones that bear on
 integration are:
 
 - the core clock skew of 69 ps against the 60 ps of the tree plan, at
-  an insertion of at most 559 ps;
+  an insertion of at most 559 ps; the leaf balance stage that follows
+  this release meets it on the same database (run 46, 55 ps), but is
+  not in release 1.1;
+- the Liberty models' setup point of ``scan_in[7]`` under a strong
+  driver, 5.3 ps (SS) and 5.4 ps (TT) more optimistic than the flat
+  block, against 5.0 ps allowed (section 2);
 - the interface rules that the block relies on and cannot enforce: a
   reliable ``cmp_valid`` strobe (review row M1) and the sender clearing
   its credits while ``rst_n`` is asserted (integration notes, section 4);

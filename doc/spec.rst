@@ -771,6 +771,13 @@ described above reads 478 to 522 ps of insertion, 44 ps of skew and a
 macro lead of 51 ps on the routed block of run 24, with the block's own
 extraction.
 
+The tree stage balances the leaves on placement parasitics. After the
+closing repair, a leaf balance stage times the core registers with the
+routed parasitics and, where they spread over 55 ps at SS, gives the
+clock cells above the latest registers the next faster threshold
+voltage (LVT to SLVT), which changes no wire. On the routed block of
+run 46 it swaps 20 cells and brings the spread from 69 to 55 ps.
+
 The macro clock pins are clocked about 50 ps ahead of the core
 register tree. A register-to-macro path then needs only about 13 ps of
 further delay to meet the 55 ps of derated macro hold and the 8 ps of

@@ -461,7 +461,8 @@ own checks (``make checks``)            every item passes but ``core_skew``
                                         of the clock-tree check (69 ps, at
                                         most 60); shift hops +21.1 / +3.4
                                         ps over 2,756 hops; ``make
-                                        macro-timing`` not reached
+                                        macro-timing`` not reached (run
+                                        later: passes)
 ======================================  ==============================================
 
 signoff/pending was empty in every run. The lock comparison passed in
@@ -486,6 +487,26 @@ placement parasitics, where the registers came at 504.5 to 554.3 ps,
 and routing and the closing repair moved the two ends by 15 and 5 ps.
 The sign-off command's clocks check, which bounds port skew and
 clock-pin slew, passes.
+
+The checks that ``make signoff`` had not reached, and the views, were
+run later on the same build in df9b631's checkout:
+
+- ``make macro-timing``: every item passes (1,742 lines read, 12
+  macros in 8 of 8 corner and mode results);
+- ``make views``: the GDS, LEF abstract, both netlists, the three SPEF
+  files and the four mode SDCs are written and read back, and each
+  view check passes. The Liberty models' check fails one point: with
+  the strong driver (BUFx16f, 60 fF) the setup of ``scan_in[7]`` is
+  5.3 ps (SS) and 5.4 ps (TT) more optimistic in the model than in the
+  flat block, against 5.0 ps allowed; every other point of every
+  corner is within 3.3 ps. A session on the final database shows the
+  cause: the port's only load is the closing repair's buffer
+  ``eco_port_27622818`` (BUFx2), placed 116 um from the pin at the
+  west edge, so the port net carries 26 fF of wire, which a table with
+  one pin capacitance holds only approximately;
+- ``make -k views-cases checks-cases``: each of the 33 bad cases fails
+  its check for the item it names;
+- ``make sdf-bist sdf-loc sdf-cases`` (hours) was not run.
 
 8. Figures of the recovery
 ==========================
@@ -560,14 +581,81 @@ ones later: gates of at most about ten registers driving them without
 a buffer, or the free leaves' lift taken once on the tree nets above
 them.
 
-9. Open
-=======
+9. Leaf balance by threshold voltage (run 46)
+=============================================
 
-- The own clock-tree check of release 1.1 fails ``core_skew``: 69 ps
-  against 60 ps at SS (section 7). The sign-off command passes.
+The spread of section 7 sits in a few leaves: only the 18 registers
+below gate clone 249 arrive after 549 ps, and the 1st to 99th
+percentile spans 52.4 ps. A cell of the kit has the same footprint,
+pins and blockages in LVT, RVT and SLVT and differs only in its
+implant layers, so a clock cell can change its threshold voltage on
+the routed database without a new wire. A session on run 43's final
+database swapped gate clone 249 and its two leaf buffers to SLVT: its
+registers came 20 ps earlier (559.0 to 538.9 ps), with hold into the
+next scan flops still 53 ps at SS.
+
+The new stage ``balance`` (flow/balance.tcl, 8ec15ac) runs between the
+closing repair and the final stage. It times the core registers' clock
+pins at SS with the closing repair's parasitics. While they spread over
+a window of 55 ps (the 60 ps of the block specification, section 10,
+less 5 ps for the final extraction), each register past the window has
+one clock cell on its way up take the next faster Vt: the lowest one
+not yet swapped whose registers all lie in the later half of the
+window, so that none of them can become the earliest. The registers
+are timed again after each round. The stage then times every mode at
+both corners in sessions of their own, and stops on any setup, hold,
+slew or capacitance miss. Its first two trials stopped with the
+spread over the window: one read the arrivals in the wrong unit, and
+one allowed only cells whose registers were all past the window, which
+left gate clone 249 with one leaf inside it.
+
+Run 46 is ``make signoff`` in a checkout of 8ec15ac on a copy of run
+43's build, which resumed at the new stage:
+
+======================================  ==============================================
+Run 46 (commit 8ec15ac)                 Result
+======================================  ==============================================
+leaf balance                            20 cells LVT to SLVT in two rounds: 19 leaf
+                                        buffers below 10 gate clones, then gate
+                                        clone 249; core registers 489.7 to 544.3 ps
+                                        (spread 54.5 ps, from 69.3 ps); worst slacks
+                                        of every mode as after the closing repair
+                                        (mbist hold at FF +3.3 ps against +3.4)
+whole sign-off run                      SIGNOFF PASS: 29 passed; not applicable:
+                                        frozen, antenna, rebuilt, levels, faults
+own checks (``make checks``)            every item passes; core registers 490 to
+                                        544 ps at SS with the final parasitics,
+                                        skew 55 ps (at most 60), SRAM lead 63 ps
+shift hops                              2,756 hops, hold +21.1 ps at SS and +3.3 ps
+                                        at FF
+``make macro-timing``                   every item passes
+======================================  ==============================================
+
+The sign-off figures: setup +7.0 ps at SS (+4.2 in run 43), hold +2.3
+ps at FF, IR drop 1.88% on VDD and 1.89% on VSS, clock-pin slew 54.9 ps
+at TT, port skew on ``clk`` 15.2 ps at SS, 66.026 mW on the workload at
+TT (66.022 in run 43), 71,875 cells and 10,712.7 um2 as in run 43, and
+446 SLVT cells (0.6%). Slack, power and IR rest on the typical-only SRAM
+views and are estimates. The stage is in the main branch after release
+1.1 (merge 9e9b459), whose tree stage also shares lift buffers (4d081d0),
+so main as a whole has not run past global route. Run 46 is not a
+release: it resumes from run 43's closing repair and was not rebuilt
+from a clean checkout.
+
+10. Open
+========
+
+- Release 1.1 (run 43) fails the own clock-tree check's ``core_skew``:
+  69 ps against 60 ps at SS (section 7). The leaf balance stage meets
+  it on the same database (run 46, 55 ps, section 9); a release with
+  it needs a whole run from a clean checkout.
 - The power aim is missed: registers and clock tree 14.53 mW against at
   most 10.6 mW, from the lift buffers of the free-running leaves
   (section 8).
+- The Liberty models of run 43 (and of run 46, with the same port net)
+  miss the 5.0 ps of their check at one point: ``scan_in[7]`` under the
+  strong driver, 5.3 / 5.4 ps, from a port buffer of the closing repair
+  placed 116 um from its pin (section 7).
 - The closing repair's routing takes 2 hours 12 minutes, since the
   router works over the whole die again for 854 nets.
 - The shared lift of run 44 is in the flow after release 1.1 (4d081d0)
@@ -576,4 +664,4 @@ them.
   8 gives the measured ones.
 - Control mutant 109 on the new APB launch condition survives the
   locked testbench; only the project's equivalence check refuses it.
-- ``make sdf-bist sdf-loc`` was not run on a 1.1 build.
+- ``make sdf-bist sdf-loc sdf-cases`` was not run on a 1.1 build.

@@ -396,6 +396,15 @@ exist at that stage. The commit is the one whose files made the run.
      - 0
      - --
      - ICGx4: 761 lift buffers, registers 488.8 to 544.3 ps, 69,592 cells, clock-pin slew up to 133 ps at SS (estimate); ICGx8DC: registers up to 597 ps; neither taken
+   * - 46
+     - ``make signoff`` on a copy of run 43's build, resumed at the new leaf balance stage, 8 threads
+     - 8ec15ac (release 1.1 with the leaf balance stage)
+     - +7.0
+     - 0
+     - +2.3
+     - 0
+     - 0
+     - leaf balance: 20 clock cells LVT to SLVT (19 leaf buffers, one gate clone), core registers 489.7 to 544.3 ps at SS (spread 54.5 ps against 69.3), every mode met; sign-off SIGNOFF PASS (29 checks), IR 1.88/1.89%, clock-pin slew 54.9 ps, 66.026 mW, SLVT 446 cells (0.6%); every own check passes, core skew 55 ps (at most 60); shift hops +21.1/+3.3 ps; not a release
 
 Runs 32 to 34 and 37 were trials of release 1.1 whose build folders and
 records were lost with their machine; release 1.1 was begun again from

@@ -33,10 +33,22 @@ release note. The misses: the own clock-tree check fails its core skew
 item (69 ps against the 60 ps of the block specification, section 10),
 and registers plus clock tree draw 14.53 mW, 8.6% below release 1.0,
 where a third was the aim (runs/09-recovery.rst, sections 7 and 8).
-`make views` on run 43's build wrote and read back the GDS, LEF,
-netlists, SPEF and SDCs; its Liberty models were still being made
-when this was written, and the bad cases of the views and own checks
-were not run on the release build.
+`make views` on run 43's build writes and reads back every view, and
+every view check passes but one point of the Liberty models' check
+(`scan_in[7]` under the strong driver, 5.3 ps against 5.0 ps, from a
+port buffer of the closing repair placed 116 um from its pin); the 33
+bad cases of the views and own checks each fail for their item there,
+and `make macro-timing` passes (runs/09-recovery.rst, section 7).
+
+**After release 1.1 (main):** a leaf balance stage between the closing
+repair and the final stage (`make balance`, flow/balance.tcl, 8ec15ac)
+gives the clock cells of the latest core registers the next faster
+threshold voltage on the routed wires. Run 46, `make signoff` at 8ec15ac
+resumed from run 43's closing-repair database, swaps 20 cells from LVT
+to SLVT and ends SIGNOFF PASS (29 checks) with every own check passing:
+core skew 55 ps (at most 60), setup +7.0 ps at SS, hold +2.3 ps at FF
+(runs/09-recovery.rst, section 9). Run 46 is not a release, since it
+was not built from a clean checkout.
 Release 1.0.1 (748e53b, run 38) stays tagged v1.0.1 with
 doc/release-1.0.1.rst, and release 1.0 (727a57a, run 26) v1.0 with
 doc/release-1.0.rst.
@@ -72,6 +84,7 @@ views, and IR on the limits' added SRAM power, so they are estimates.
 | Shift at 50 MHz | closed | setup +946.3 ps at SS; hold +2.3 ps at FF; every branch change of every chain (2,756 hops) at least +21.1 ps of hold at SS and +3.4 ps at FF (`make shift-hops`) | run 43, df9b631 |
 | Launch-on-capture | two core-clock pulses from the pulse controller | two pulses one period apart at every enabled register clock net, and the unloaded state equal to the scan-inserted netlist's capture bit by bit (`make loc`, zero delay); not run with SDF delays on a 1.1 build | run 43, df9b631 |
 | Clock trees at SS (block specification, section 10) | core insertion at most 560 ps, skew at most 60 ps, SRAM clocks 30 to 70 ps early | **miss**: core 490 to 559 ps, skew 69 ps (1st to 99th percentile 493.0 to 545.5 ps); SRAM clocks 63 ps early; APB 136 to 163 ps, TAP 90 to 117 ps | run 43, df9b631 |
+| Clock trees at SS, with the leaf balance stage (main) | as above | core 490 to 544 ps, skew 55 ps; SRAM clocks 63 ps early; SIGNOFF PASS with setup +7.0 ps, hold +2.3 ps | run 46, 8ec15ac |
 | Clock-pin slew | at most 60 ps at TT | 54.9 ps worst | run 43, df9b631 |
 | BIST on every macro | passes on the final routed netlist | 12 of 12 pass, and a stuck-at 1 and a stuck-at 0 planted in each macro are each flagged on that macro alone | run 43, df9b631 |
 | DRC, LVS, routing | clean | DRC: 0 judged markers in the 69 of 345 windows that the deck ran on (markers in 17 rules that stock blocks also break are not judged; the SRAMs are black boxes); LVS clean; 0 router markers | run 43, df9b631 |
@@ -227,15 +240,22 @@ Open, and weaknesses:
 - release 1.1 misses the core skew of the clock-tree plan: 69 ps
   against 60 ps at SS on run 43's final database (the own clock-tree
   check fails `core_skew`), with insertion within 560 ps; the two ends
-  are write-register flops below gate clones, and the leaf balance
-  works on placement parasitics;
+  are write-register flops below gate clones, and the tree stage's leaf
+  balance works on placement parasitics. The leaf balance stage after
+  the closing repair meets it on the same database (run 46: 55 ps), but
+  no release holds it yet: that needs a whole run from a clean
+  checkout, about five hours;
+- the Liberty models of run 43 miss their check's 5.0 ps at one point:
+  the setup of `scan_in[7]` under the strong driver (BUFx16f, 60 fF) is
+  5.3 ps (SS) and 5.4 ps (TT) more optimistic than the flat block,
+  because the closing repair placed the port's buffer 116 um from its
+  pin and the port net carries 26 fF of wire;
 - release 1.1 misses the power aim of the recovery: registers and clock
   tree 14.53 mW against at most 10.6 mW; the 550 lift buffers of the
   free-running leaves draw 3.9 mW (runs/09-recovery.rst, section 8);
-- on the release build, `make macro-timing` and `make sdf-bist sdf-loc
-  sdf-cases` were not run, since `make signoff` stops after the failed
-  own check before its macro-timing step; the sign-off command times
-  the SRAM paths with the corner-scaled constraints in every mode;
+- on the release build `make sdf-bist sdf-loc sdf-cases` (hours) was
+  not run; `make macro-timing`, which `make signoff` had not reached
+  after the failed own check, was run later there and passes;
 - the closing repair's routing takes about two hours, as the router
   works over the whole die again;
 - in release 1.0.1, at the corner-scaled SRAM timing every write path
@@ -297,9 +317,14 @@ clone of 748e53b), and the three SDF cases (`make sdf-cases`) failed
 for their items on run 28's database. On release run 38's build `make
 -k views-cases checks-cases` ran in full and each of the 32 bad cases
 failed for its item (20 minutes); `make sdf-bist sdf-loc sdf-cases` was
-not run on it. No check script or bad case has changed since run 28
-(5b3d82d), only the layout stages (tree stage, global-route repair,
-closing repair and the thread count).
+not run on it. On release 1.1's build (run 43, checkout of df9b631)
+`make -k views-cases checks-cases` ran in full and each of the 33 bad
+cases failed for its item, among them the SDC case added in 1.1
+(e5f1e79); the sign-off command's own bad cases are its business. The
+clock-gate, equivalence and breakdown cases (`make clock-gates-cases
+rtl-equiv-cases breakdown-cases`) were last run in the recovery work
+of release 1.1 (runs/09-recovery.rst), and `make sdf-cases` on run
+28's database.
 
 ## Building and testing
 
@@ -330,7 +355,7 @@ its check for the item it names.
 
 | Target | What it runs |
 |---|---|
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | the stages of the flow, each rebuilt when the content of its inputs changes |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `balance`, `final` | the stages of the flow, each rebuilt when the content of its inputs changes; `balance` gives clock cells of late core registers a faster threshold voltage on the routed database and times every mode |
 | `make early`, `make check-floorplan` | `signoff run --early` and the floorplan check on the placed database |
 | `make early-ir` | static IR at the floorplan with sign-off's power model |
 | `make checks` | scan flush, chain balance, four-state reset, SLVT share, core shape, clock trees, BIST, shift exception, per-macro BIST faults, STIL-driven shift, launch-on-capture and scan enable on the final netlist |
