@@ -665,3 +665,7 @@ from a clean checkout.
 - Control mutant 109 on the new APB launch condition survives the
   locked testbench; only the project's equivalence check refuses it.
 - ``make sdf-bist sdf-loc sdf-cases`` was not run on a 1.1 build.
+- The leaf balance stage's stop on a timing, slew or capacitance miss
+  after its swaps has not been seen to act: no run has given it a bad
+  input. Its stop on a spread left over the window acted in its first
+  two trials (section 9).

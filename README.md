@@ -245,6 +245,9 @@ Open, and weaknesses:
   the closing repair meets it on the same database (run 46: 55 ps), but
   no release holds it yet: that needs a whole run from a clean
   checkout, about five hours;
+- the leaf balance stage's stop on a timing, slew or capacitance miss
+  after its swaps has not been seen to act on a bad input; its stop on
+  a spread left over the window acted in its first two trials;
 - the Liberty models of run 43 miss their check's 5.0 ps at one point:
   the setup of `scan_in[7]` under the strong driver (BUFx16f, 60 fF) is
   5.3 ps (SS) and 5.4 ps (TT) more optimistic than the flat block,
