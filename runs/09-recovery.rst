@@ -506,6 +506,8 @@ run later on the same build in df9b631's checkout:
   one pin capacitance holds only approximately;
 - ``make -k views-cases checks-cases``: each of the 33 bad cases fails
   its check for the item it names;
+- ``make clock-gates-cases rtl-equiv-cases breakdown-cases``: each of
+  the four cases of df9b631 fails for its item;
 - ``make sdf-bist sdf-loc sdf-cases`` (hours) was not run.
 
 8. Figures of the recovery

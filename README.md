@@ -323,11 +323,11 @@ failed for its item (20 minutes); `make sdf-bist sdf-loc sdf-cases` was
 not run on it. On release 1.1's build (run 43, checkout of df9b631)
 `make -k views-cases checks-cases` ran in full and each of the 33 bad
 cases failed for its item, among them the SDC case added in 1.1
-(e5f1e79); the sign-off command's own bad cases are its business. The
-clock-gate, equivalence and breakdown cases (`make clock-gates-cases
-rtl-equiv-cases breakdown-cases`) were last run in the recovery work
-of release 1.1 (runs/09-recovery.rst), and `make sdf-cases` on run
-28's database.
+(e5f1e79), and so did the four cases of `make clock-gates-cases
+rtl-equiv-cases breakdown-cases` at df9b631 (4 minutes). The second
+equivalence case, control mutant 109 (2ef17c0), is on main only; it
+was refused when it was added. `make sdf-cases` last ran on run 28's
+database.
 
 ## Building and testing
 
