@@ -631,6 +631,11 @@ own checks (``make checks``)            every item passes; core registers 490 to
 shift hops                              2,756 hops, hold +21.1 ps at SS and +3.3 ps
                                         at FF
 ``make macro-timing``                   every item passes
+``make -k views``                       every view written and read back; every
+                                        view check passes but the Liberty point
+                                        of ``scan_in[7]`` under the strong
+                                        driver, 5.3 ps (SS) and 5.4 ps (TT), as
+                                        in run 43
 ======================================  ==============================================
 
 The sign-off figures: setup +7.0 ps at SS (+4.2 in run 43), hold +2.3
@@ -654,8 +659,8 @@ from a clean checkout.
 - The power aim is missed: registers and clock tree 14.53 mW against at
   most 10.6 mW, from the lift buffers of the free-running leaves
   (section 8).
-- The Liberty models of run 43 (and of run 46, with the same port net)
-  miss the 5.0 ps of their check at one point: ``scan_in[7]`` under the
+- The Liberty models of runs 43 and 46 miss the 5.0 ps of their check
+  at one point: ``scan_in[7]`` under the
   strong driver, 5.3 / 5.4 ps, from a port buffer of the closing repair
   placed 116 um from its pin (section 7).
 - The closing repair's routing takes 2 hours 12 minutes, since the

@@ -248,7 +248,7 @@ Open, and weaknesses:
 - the leaf balance stage's stop on a timing, slew or capacitance miss
   after its swaps has not been seen to act on a bad input; its stop on
   a spread left over the window acted in its first two trials;
-- the Liberty models of run 43 miss their check's 5.0 ps at one point:
+- the Liberty models of runs 43 and 46 miss their check's 5.0 ps at one point:
   the setup of `scan_in[7]` under the strong driver (BUFx16f, 60 fF) is
   5.3 ps (SS) and 5.4 ps (TT) more optimistic than the flat block,
   because the closing repair placed the port's buffer 116 um from its
