@@ -6,7 +6,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 BACKEND_TCL  := flow/corners.tcl flow/clock_gate_views.sh
 ECO_TCL      := flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl flow/eco_dr.tcl
 
-.PHONY: cts route eco balance final
+.PHONY: cts route eco balance balance-cases final
 
 # ==============================================================
 # Clock trees
@@ -67,6 +67,13 @@ $(BUILD)/balance/$(DESIGN).odb: $(BUILD)/balance/inputs.sha
 	@grep -E '^Balance' $(@D)/balance.log
 
 balance: $(BUILD)/balance/$(DESIGN).odb
+
+# The bad case slows the worst setup path after the swaps, in a folder
+# of its own
+balance-cases: CHECKS = $(BUILD)/balance
+balance-cases: $(BUILD)/balance/$(DESIGN).odb
+	$(call refuse,tests/cases/balance_slow_path.tcl,BALANCE_DIR=$(BUILD)/balance/cases/slow_path \
+	    BALANCE_FAULT=tests/cases/balance_slow_path.tcl $(OPENROAD) flow/balance.tcl)
 
 # ==============================================================
 # Final database, netlist, GDS and picture

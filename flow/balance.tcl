@@ -12,9 +12,12 @@
 # every threshold voltage, and differs only in its implant layers, so the
 # routing stays as it is and the parasitics do not change.
 #   BALANCE_WINDOW  spread to reach, in ps (default below)
-# Writes build/balance/$design.odb and build/balance/swaps.txt. Each
-# mode is then timed in a session of its own (flow/mode_sta.tcl), and a
-# setup, hold, slew or capacitance miss in any mode stops the stage.
+#   BALANCE_DIR     output folder (default build/balance)
+#   BALANCE_FAULT   Tcl file sourced after the swaps, for the bad cases
+# Writes DIR/$design.odb and DIR/swaps.txt. Each mode is then timed in a
+# session of its own (flow/mode_sta.tcl), and a setup, hold, slew or
+# capacitance miss in any mode stops the stage (FAIL timing), as does a
+# spread left over the window (FAIL spread).
 
 source flow/setup.tcl
 
@@ -24,7 +27,8 @@ source flow/setup.tcl
 set window [expr {[info exists ::env(BALANCE_WINDOW)] ? $::env(BALANCE_WINDOW) : 55.0}]
 set rounds 4
 
-file mkdir build/balance
+set dir [expr {[info exists ::env(BALANCE_DIR)] ? $::env(BALANCE_DIR) : "build/balance"}]
+file mkdir $dir
 read_db build/eco/$design.odb
 read_sdc constraints/flow.sdc
 set_parasitics
@@ -118,7 +122,7 @@ proc faster {master} {
 lassign [spread] first_lo first_hi times
 puts [format "Balance: %d core registers at %.1f to %.1f ps, spread %.1f ps, window %.1f ps" \
           [dict size $registers] $first_lo $first_hi [expr {$first_hi - $first_lo}] $window]
-set log [open build/balance/swaps.txt w]
+set log [open $dir/swaps.txt w]
 puts $log "# round cell from to registers_below latest_before_ps"
 set swapped [dict create]
 for {set round 1} {$round <= $rounds} {incr round} {
@@ -166,10 +170,14 @@ set final_spread [expr {$hi - $lo}]
 puts [format "Balance: %d cells swapped in all, spread %.1f ps from %.1f ps" \
           [dict size $swapped] $final_spread [expr {$first_hi - $first_lo}]]
 if {$final_spread > $window} {
+    puts [format "FAIL spread %.1f ps is still over the window of %.1f ps" $final_spread $window]
     utl::error FLW 61 [format "spread %.1f ps is still over the window of %.1f ps" $final_spread $window]
 }
 
-write_db build/balance/$design.odb
+if {[info exists ::env(BALANCE_FAULT)] && $::env(BALANCE_FAULT) ne ""} {
+    source $::env(BALANCE_FAULT)
+}
+write_db $dir/$design.odb
 
 # ==============================================================
 # Timing of every mode
@@ -179,14 +187,14 @@ write_db build/balance/$design.odb
 set modes {func capture mbist shift}
 set jobs {}
 foreach mode $modes {
-    lappend jobs [format {STA_DB=build/balance/%s.odb STA_SPEF=build/eco/after.spef STA_SDC=constraints/%s.sdc STA_OUT=build/balance/%s STA_SLACK=0 openroad -no_init -exit -threads 2 flow/mode_sta.tcl > build/balance/sta_%s.log 2>&1 &} \
-        $design $mode $mode $mode]
+    lappend jobs [format {STA_DB=%s/%s.odb STA_SPEF=build/eco/after.spef STA_SDC=constraints/%s.sdc STA_OUT=%s/%s STA_SLACK=0 openroad -no_init -exit -threads 2 flow/mode_sta.tcl > %s/sta_%s.log 2>&1 &} \
+        $dir $design $mode $dir $mode $dir $mode]
 }
 exec sh -c "[join $jobs \n]\nwait"
 
 set misses 0
 foreach mode $modes {
-    set file build/balance/${mode}_worst.txt
+    set file $dir/${mode}_worst.txt
     if {![file exists $file]} { utl::error FLW 62 "timing of mode $mode wrote no $file" }
     set handle [open $file]
     set lines [split [string trim [read $handle]] \n]
@@ -199,7 +207,7 @@ foreach mode $modes {
         puts [format "Balance worst: %-8s %-5s %-5s %8.1f ps" $mode $corner $check $slack]
         if {$slack < 0} { incr misses }
     }
-    set file build/balance/${mode}_electrical.txt
+    set file $dir/${mode}_electrical.txt
     if {![file exists $file]} { utl::error FLW 63 "timing of mode $mode wrote no $file" }
     if {[file size $file] > 0} {
         puts "Balance: slew or capacitance miss in mode $mode, see $file"
@@ -207,6 +215,7 @@ foreach mode $modes {
     }
 }
 if {$misses} {
-    utl::error FLW 64 "$misses misses after the swaps, see build/balance"
+    puts "FAIL timing $misses misses after the swaps, see $dir"
+    utl::error FLW 64 "$misses misses after the swaps, see $dir"
 }
 puts "Balance: every mode meets setup and hold at both corners, with no slew or capacitance miss"
