@@ -611,6 +611,16 @@ spread over the window: one read the arrivals in the wrong unit, and
 one allowed only cells whose registers were all past the window, which
 left gate clone 249 with one leaf inside it.
 
+The stage's stop on a timing miss has one bad case (``make
+balance-cases``, 10dd10f): after the swaps, the five combinational
+cells of the worst setup path take the smallest RVT cell of their
+family, and the stage reads setup -24.6 ps at SS in func and mbist and
+stops for ``timing``, as it must. A first form of the case, which only
+gave the three LVT cells of that path RVT, left every mode met and so
+was no bad input. With the output folder and the hook added, the stage
+writes the same database on run 46's build as at 8ec15ac (the same
+swaps, worst slacks and file hash).
+
 Run 46 is ``make signoff`` in a checkout of 8ec15ac on a copy of run
 43's build, which resumed at the new stage:
 
@@ -672,7 +682,6 @@ from a clean checkout.
 - Control mutant 109 on the new APB launch condition survives the
   locked testbench; only the project's equivalence check refuses it.
 - ``make sdf-bist sdf-loc sdf-cases`` was not run on a 1.1 build.
-- The leaf balance stage's stop on a timing, slew or capacitance miss
-  after its swaps has not been seen to act: no run has given it a bad
-  input. Its stop on a spread left over the window acted in its first
-  two trials (section 9).
+- The leaf balance stage's bad case slows the worst setup path of the
+  flow's constraints; no case yet gives it a hold, slew or capacitance
+  miss alone.

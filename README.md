@@ -245,9 +245,8 @@ Open, and weaknesses:
   the closing repair meets it on the same database (run 46: 55 ps), but
   no release holds it yet: that needs a whole run from a clean
   checkout, about five hours;
-- the leaf balance stage's stop on a timing, slew or capacitance miss
-  after its swaps has not been seen to act on a bad input; its stop on
-  a spread left over the window acted in its first two trials;
+- the leaf balance stage's bad case (`make balance-cases`) gives it a
+  setup miss; no case gives it a hold, slew or capacitance miss alone;
 - the Liberty models of runs 43 and 46 miss their check's 5.0 ps at one point:
   the setup of `scan_in[7]` under the strong driver (BUFx16f, 60 fF) is
   5.3 ps (SS) and 5.4 ps (TT) more optimistic than the flat block,
@@ -326,8 +325,9 @@ cases failed for its item, among them the SDC case added in 1.1
 (e5f1e79), and so did the four cases of `make clock-gates-cases
 rtl-equiv-cases breakdown-cases` at df9b631 (4 minutes). The second
 equivalence case, control mutant 109 (2ef17c0), is on main only; it
-was refused when it was added. `make sdf-cases` last ran on run 28's
-database.
+was refused when it was added. The leaf balance stage's case (`make
+balance-cases`) fails for its item on run 46's build. `make sdf-cases`
+last ran on run 28's database.
 
 ## Building and testing
 
