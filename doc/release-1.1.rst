@@ -88,7 +88,9 @@ BUFx2, 116 um from its pin, and the 26 fF of wire on the port net is
 what one pin capacitance in a table holds only approximately. The 33
 bad cases of ``make views-cases checks-cases`` each failed for their
 item on that build, and ``make macro-timing`` passed. ``make sdf-bist
-sdf-loc sdf-cases`` was not run on the release build.
+sdf-loc sdf-cases`` passed there too: BIST on all 12 macros and the
+launch-on-capture with SDF delays at SS and FF, with each SDF case
+failing for its item.
 The results file of ``make bist-faults`` is named with e5f1e79, the
 newest commit that touched the flow, not with df9b631.
 
@@ -187,6 +189,6 @@ integration are:
   chip-level router;
 - the STIL description holds a chain test only, and has not been read by
   a tool outside the project;
-- the annotated BIST and capture runs (``make sdf-bist sdf-loc``) were
-  not run on a 1.1 build;
+- the annotated BIST and capture runs (``make sdf-bist sdf-loc``) use
+  Icarus, which applies none of the kit's timing checks;
 - the DRC deck ran on 69 of the die's 345 windows.

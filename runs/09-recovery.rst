@@ -508,7 +508,12 @@ run later on the same build in df9b631's checkout:
   its check for the item it names;
 - ``make clock-gates-cases rtl-equiv-cases breakdown-cases``: each of
   the four cases of df9b631 fails for its item;
-- ``make sdf-bist sdf-loc sdf-cases`` (hours) was not run.
+- ``make -k -j3 sdf-bist sdf-loc sdf-cases`` (48 minutes): BIST passes
+  on all 12 macros with SDF delays at SS and FF, each planted stuck-at
+  flagged on its macro alone (runs/bist_sdf_results.txt); the
+  launch-on-capture with SDF delays at SS and FF unloads every chain
+  equal to the scan-inserted netlist's capture; each of the three SDF
+  cases fails for its item.
 
 8. Figures of the recovery
 ==========================
@@ -681,7 +686,6 @@ from a clean checkout.
   8 gives the measured ones.
 - Control mutant 109 on the new APB launch condition survives the
   locked testbench; only the project's equivalence check refuses it.
-- ``make sdf-bist sdf-loc sdf-cases`` was not run on a 1.1 build.
 - The leaf balance stage's bad case slows the worst setup path of the
   flow's constraints; no case yet gives it a hold, slew or capacitance
   miss alone.

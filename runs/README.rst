@@ -433,4 +433,4 @@ slew and routing-stop fixes of the closing repair, and the release
 run). signoff.csv holds the figures of run 43 (release 1.1), written by
 ``signoff run --record`` on run 43's build, bist_results.txt the per-macro BIST faults on the final netlist of
 run 38, and bist_sdf_results.txt the same with SDF delays at SS and FF
-on the final database of run 28.
+on the final database of run 43 (release 1.1).

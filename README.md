@@ -82,11 +82,11 @@ views, and IR on the limits' added SRAM power, so they are estimates.
 | SLVT share | at most 28% of cells | 0.6% (426 of 71,875 cells) | run 43, df9b631 |
 | Chain lengths | within one flop | 16 chains of 634 and 635 flops; flush and pattern through every chain of the final netlist, also driven from the STIL description | run 43, df9b631 |
 | Shift at 50 MHz | closed | setup +946.3 ps at SS; hold +2.3 ps at FF; every branch change of every chain (2,756 hops) at least +21.1 ps of hold at SS and +3.4 ps at FF (`make shift-hops`) | run 43, df9b631 |
-| Launch-on-capture | two core-clock pulses from the pulse controller | two pulses one period apart at every enabled register clock net, and the unloaded state equal to the scan-inserted netlist's capture bit by bit (`make loc`, zero delay); not run with SDF delays on a 1.1 build | run 43, df9b631 |
+| Launch-on-capture | two core-clock pulses from the pulse controller | two pulses one period apart at every enabled register clock net, and the unloaded state equal to the scan-inserted netlist's capture bit by bit (`make loc`, zero delay), and with SDF delays at SS and FF (`make sdf-loc`, Icarus) | run 43, df9b631 |
 | Clock trees at SS (block specification, section 10) | core insertion at most 560 ps, skew at most 60 ps, SRAM clocks 30 to 70 ps early | **miss**: core 490 to 559 ps, skew 69 ps (1st to 99th percentile 493.0 to 545.5 ps); SRAM clocks 63 ps early; APB 136 to 163 ps, TAP 90 to 117 ps | run 43, df9b631 |
 | Clock trees at SS, with the leaf balance stage (main) | as above | core 490 to 544 ps, skew 55 ps; SRAM clocks 63 ps early; SIGNOFF PASS with setup +7.0 ps, hold +2.3 ps | run 46, 8ec15ac |
 | Clock-pin slew | at most 60 ps at TT | 54.9 ps worst | run 43, df9b631 |
-| BIST on every macro | passes on the final routed netlist | 12 of 12 pass, and a stuck-at 1 and a stuck-at 0 planted in each macro are each flagged on that macro alone | run 43, df9b631 |
+| BIST on every macro | passes on the final routed netlist | 12 of 12 pass, and a stuck-at 1 and a stuck-at 0 planted in each macro are each flagged on that macro alone, at zero delay and with SDF delays at SS and FF (`make sdf-bist`, runs/bist_sdf_results.txt) | run 43, df9b631 |
 | DRC, LVS, routing | clean | DRC: 0 judged markers in the 69 of 345 windows that the deck ran on (markers in 17 rules that stock blocks also break are not judged; the SRAMs are black boxes); LVS clean; 0 router markers | run 43, df9b631 |
 | Line updates | at least 2,000 per kcycle | 2001 | run 43, df9b631 |
 | Cells | about 50,000 (sign-off ceiling 100,000) | 65,262 after synthesis, 71,875 final (release 1.0: 77,034) | run 43, df9b631 |
@@ -255,9 +255,10 @@ Open, and weaknesses:
 - release 1.1 misses the power aim of the recovery: registers and clock
   tree 14.53 mW against at most 10.6 mW; the 550 lift buffers of the
   free-running leaves draw 3.9 mW (runs/09-recovery.rst, section 8);
-- on the release build `make sdf-bist sdf-loc sdf-cases` (hours) was
-  not run; `make macro-timing`, which `make signoff` had not reached
-  after the failed own check, was run later there and passes;
+- `make macro-timing`, which `make signoff` had not reached after the
+  failed own check, and `make sdf-bist sdf-loc sdf-cases` (48 minutes)
+  were run later on the release build and pass, the three SDF cases
+  failing for their items;
 - the closing repair's routing takes about two hours, as the router
   works over the whole die again;
 - in release 1.0.1, at the corner-scaled SRAM timing every write path
@@ -326,8 +327,8 @@ cases failed for its item, among them the SDC case added in 1.1
 rtl-equiv-cases breakdown-cases` at df9b631 (4 minutes). The second
 equivalence case, control mutant 109 (2ef17c0), is on main only; it
 was refused when it was added. The leaf balance stage's case (`make
-balance-cases`) fails for its item on run 46's build. `make sdf-cases`
-last ran on run 28's database.
+balance-cases`) fails for its item on run 46's build, and the three
+SDF cases (`make sdf-cases`) on run 43's.
 
 ## Building and testing
 
@@ -370,7 +371,7 @@ its check for the item it names.
 | `make scan-enable` | `scan_en` free at SS and FF against its capture and shift windows |
 | `make macro-timing` | SRAM paths with the macro views scaled to the corners by the kit's cell ratios |
 | `make breakdown` | cells, area and power of the final database by cell class and by unit, with sign-off's power output; `make breakdown-cases` must fail on its bad case |
-| `make sdf-bist`, `make sdf-loc` | BIST on all 12 macros and launch-on-capture with SDF delays at SS and FF (hours) |
+| `make sdf-bist`, `make sdf-loc` | BIST on all 12 macros and launch-on-capture with SDF delays at SS and FF (48 minutes with `make sdf-cases` at -j3 on run 43's build) |
 | `make model` | the Murphi message and pipeline models |
 | `make clock-gates`, `make rtl-equiv` | clock gates of the synthesized netlist (gates, flops per gate, no hold multiplexer in a gated group), and sequential equivalence of each changed RTL module with release 1.0.1 |
 | `make feed-points` | the feed points of the sign-off configuration from the grid's M9 straps and bump sites |
