@@ -18,7 +18,7 @@ GDS views are empty. The four data macros lie along the north edge, the
 four check macros below them, the four staging macros in the south
 band, and the APB, TAP and scan pins on the west edge.
 
-**Status: release 1.1 signed off by the sign-off command, with two
+**Status: release 1.1 signed off by the sign-off command, with three
 listed misses.** Run 43 is one `make signoff` from an empty build
 folder in a clean checkout of 72d3ba8, stopped once in the closing
 repair's routing and resumed there in the same checkout. Release 1.1
@@ -30,15 +30,17 @@ ends SIGNOFF PASS (29 checks) with signoff/pending empty, and `signoff
 run --release` ends SIGNOFF PASS (29 checks, the lock comparison among
 them). Commit df9b631 is tagged v1.1 and doc/release-1.1.rst is its
 release note. The misses: the own clock-tree check fails its core skew
-item (69 ps against the 60 ps of the block specification, section 10),
-and registers plus clock tree draw 14.53 mW, 8.6% below release 1.0,
-where a third was the aim (runs/09-recovery.rst, sections 7 and 8).
-`make views` on run 43's build writes and reads back every view, and
-every view check passes but one point of the Liberty models' check
-(`scan_in[7]` under the strong driver, 5.3 ps against 5.0 ps, from a
-port buffer of the closing repair placed 116 um from its pin); the 33
-bad cases of the views and own checks each fail for their item there,
-and `make macro-timing` passes (runs/09-recovery.rst, section 7).
+item (69 ps against the 60 ps of the block specification, section 10);
+registers plus clock tree draw 14.53 mW, 8.6% below release 1.0,
+where a third was the aim (runs/09-recovery.rst, sections 7 and 8);
+and one point of the Liberty models' check misses. `make views` on run
+43's build writes and reads back every view, and every view check
+passes but that point (`scan_in[7]` under the strong driver, 5.3 ps
+against 5.0 ps, from a port buffer of the closing repair placed 116 um
+from its pin). The 33 bad cases of the views and own checks each fail
+for their item there, `make macro-timing` passes, and so do BIST and
+launch-on-capture with SDF delays at SS and FF (runs/09-recovery.rst,
+section 7).
 
 **After release 1.1 (main):** a leaf balance stage between the closing
 repair and the final stage (`make balance`, flow/balance.tcl, 8ec15ac)
