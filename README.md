@@ -50,7 +50,9 @@ resumed from run 43's closing-repair database, swaps 20 cells from LVT
 to SLVT and ends SIGNOFF PASS (29 checks) with every own check passing:
 core skew 55 ps (at most 60), setup +7.0 ps at SS, hold +2.3 ps at FF
 (runs/09-recovery.rst, section 9). Run 46 is not a release, since it
-was not built from a clean checkout.
+was not built from a clean checkout. CI (.ci/run) passed in a fresh clone of
+b4cfd12, which holds the stage and its bad case, in 1,241 s with 4
+threads and an empty HOME.
 Release 1.0.1 (748e53b, run 38) stays tagged v1.0.1 with
 doc/release-1.0.1.rst, and release 1.0 (727a57a, run 26) v1.0 with
 doc/release-1.0.rst.
