@@ -6,7 +6,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 BACKEND_TCL  := flow/corners.tcl flow/clock_gate_views.sh
 ECO_TCL      := flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl flow/eco_dr.tcl
 
-.PHONY: cts route eco balance balance-cases final
+.PHONY: cts route eco balance balance-cases leaf leaf-cases final
 
 # ==============================================================
 # Clock trees
@@ -76,10 +76,39 @@ balance-cases: $(BUILD)/balance/$(DESIGN).odb
 	    BALANCE_FAULT=tests/cases/balance_slow_path.tcl $(OPENROAD) flow/balance.tcl)
 
 # ==============================================================
+# Clock leaves placed at their registers
+# ==============================================================
+
+# Moves a clock buffer whose register pins are over the clock-pin slew
+# limit at the slow corner to its registers' centre, routes its nets
+# again, and checks the slew and every mode after. The routing session
+# takes the routing stage's fixed 12 threads.
+LEAF_IN := $(BUILD)/balance/$(DESIGN).odb $(BUILD)/eco/after.spef $(BUILD)/eco/drc.rpt \
+           flow/setup.tcl flow/leaf.tcl flow/extract.tcl flow/mode_sta.tcl flow/corners.tcl $(wildcard constraints/*.sdc)
+
+$(BUILD)/leaf/inputs.sha: $(BUILD)/balance/$(DESIGN).odb FORCE
+	$(call stamp,$(LEAF_IN))
+
+$(BUILD)/leaf/$(DESIGN).odb: $(BUILD)/leaf/inputs.sha
+	LEAF_STEP=edit $(OPENROAD) flow/leaf.tcl > $(@D)/edit.log 2>&1 || { tail -20 $(@D)/edit.log; exit 1; }
+	LEAF_STEP=route openroad -no_init -exit -threads 12 flow/leaf.tcl > $(@D)/route.log 2>&1 || { tail -20 $(@D)/route.log; exit 1; }
+	LEAF_STEP=check $(OPENROAD) flow/leaf.tcl > $(@D)/check.log 2>&1 || { tail -20 $(@D)/check.log; exit 1; }
+	@grep -hE '^Leaf' $(@D)/edit.log $(@D)/check.log
+
+leaf: $(BUILD)/leaf/$(DESIGN).odb
+
+# The bad case checks the stage's own database against a lower limit,
+# in a folder of its own
+leaf-cases: CHECKS = $(BUILD)/leaf
+leaf-cases: $(BUILD)/leaf/$(DESIGN).odb
+	$(call refuse,tests/cases/leaf_limit.txt,LEAF_STEP=check LEAF_LIMIT=40 LEAF_DB=$(BUILD)/leaf/$(DESIGN).odb \
+	    LEAF_SPEF=$(BUILD)/leaf/after.spef LEAF_OUT=$(BUILD)/leaf/cases/limit $(OPENROAD) flow/leaf.tcl)
+
+# ==============================================================
 # Final database, netlist, GDS and picture
 # ==============================================================
 
-$(BUILD)/final/inputs.sha: $(BUILD)/balance/$(DESIGN).odb FORCE
+$(BUILD)/final/inputs.sha: $(BUILD)/leaf/$(DESIGN).odb FORCE
 	$(call stamp,$< $(BACKEND_TCL) flow/final.tcl $(SDC))
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha

@@ -4,7 +4,7 @@
 
 source flow/corners.tcl
 
-read_db build/balance/$design.odb
+read_db build/leaf/$design.odb
 set ::clock_tree_built 1
 source constraints/flow.sdc
 set_parasitics
