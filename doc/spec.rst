@@ -790,6 +790,13 @@ no further, the clock cells above the earliest registers take the next
 slower one (LVT to RVT). On the routed block of run 46 it swaps 20
 cells and brings the spread from 69 to 55 ps.
 
+A clock leaf stage then times the register clock pins at SS on the same
+parasitics. A clock buffer whose registers read more than 60 ps of slew
+there, the sign-off limit at TT, moves to the centre of its registers,
+and its two nets are routed again. A long wire between a leaf buffer and
+its registers sets that slew, and no size or threshold voltage of the
+buffer removes it.
+
 The macro clock pins are clocked about 50 ps ahead of the core
 register tree. A register-to-macro path then needs only about 13 ps of
 further delay to meet the 55 ps of derated macro hold and the 8 ps of

@@ -80,20 +80,30 @@ balance-cases: $(BUILD)/balance/$(DESIGN).odb
 # ==============================================================
 
 # Moves a clock buffer whose register pins are over the clock-pin slew
-# limit at the slow corner to its registers' centre, routes its nets
-# again, and checks the slew and every mode after. The routing session
-# takes the routing stage's fixed 12 threads.
+# limit at the slow corner to its registers' centre and routes its nets
+# again (flow/leaf.tcl; the routing session takes the routing stage's
+# fixed 12 threads). flow/leaf_check.tcl then checks the slew and every
+# mode, in a target of its own, so that a failed check keeps the routed
+# database.
 LEAF_IN := $(BUILD)/balance/$(DESIGN).odb $(BUILD)/eco/after.spef $(BUILD)/eco/drc.rpt \
-           flow/setup.tcl flow/leaf.tcl flow/extract.tcl flow/mode_sta.tcl flow/corners.tcl $(wildcard constraints/*.sdc)
+           flow/setup.tcl flow/leaf.tcl flow/leaf_common.tcl
+LEAF_CHECK_IN := $(BUILD)/leaf/routed.odb flow/setup.tcl flow/leaf_common.tcl \
+           flow/leaf_check.tcl flow/extract.tcl flow/mode_sta.tcl flow/corners.tcl $(wildcard constraints/*.sdc)
 
 $(BUILD)/leaf/inputs.sha: $(BUILD)/balance/$(DESIGN).odb FORCE
 	$(call stamp,$(LEAF_IN))
 
-$(BUILD)/leaf/$(DESIGN).odb: $(BUILD)/leaf/inputs.sha
+$(BUILD)/leaf/routed.odb: $(BUILD)/leaf/inputs.sha
 	LEAF_STEP=edit $(OPENROAD) flow/leaf.tcl > $(@D)/edit.log 2>&1 || { tail -20 $(@D)/edit.log; exit 1; }
 	LEAF_STEP=route openroad -no_init -exit -threads 12 flow/leaf.tcl > $(@D)/route.log 2>&1 || { tail -20 $(@D)/route.log; exit 1; }
-	LEAF_STEP=check $(OPENROAD) flow/leaf.tcl > $(@D)/check.log 2>&1 || { tail -20 $(@D)/check.log; exit 1; }
-	@grep -hE '^Leaf' $(@D)/edit.log $(@D)/check.log
+	@grep -hE '^Leaf' $(@D)/edit.log
+
+$(BUILD)/leaf/check.sha: $(BUILD)/leaf/routed.odb FORCE
+	$(call stamp,$(LEAF_CHECK_IN))
+
+$(BUILD)/leaf/$(DESIGN).odb: $(BUILD)/leaf/check.sha
+	$(OPENROAD) flow/leaf_check.tcl > $(@D)/check.log 2>&1 || { tail -20 $(@D)/check.log; exit 1; }
+	@grep -hE '^Leaf' $(@D)/check.log
 
 leaf: $(BUILD)/leaf/$(DESIGN).odb
 
@@ -101,8 +111,8 @@ leaf: $(BUILD)/leaf/$(DESIGN).odb
 # in a folder of its own
 leaf-cases: CHECKS = $(BUILD)/leaf
 leaf-cases: $(BUILD)/leaf/$(DESIGN).odb
-	$(call refuse,tests/cases/leaf_limit.txt,LEAF_STEP=check LEAF_LIMIT=40 LEAF_DB=$(BUILD)/leaf/$(DESIGN).odb \
-	    LEAF_SPEF=$(BUILD)/leaf/after.spef LEAF_OUT=$(BUILD)/leaf/cases/limit $(OPENROAD) flow/leaf.tcl)
+	$(call refuse,tests/cases/leaf_limit.txt,LEAF_LIMIT=40 LEAF_DB=$(BUILD)/leaf/$(DESIGN).odb \
+	    LEAF_SPEF=$(BUILD)/leaf/routed.spef LEAF_OUT=$(BUILD)/leaf/cases/limit $(OPENROAD) flow/leaf_check.tcl)
 
 # ==============================================================
 # Final database, netlist, GDS and picture
