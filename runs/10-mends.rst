@@ -1,5 +1,5 @@
 .. ==============================================================
-.. 10-mends.rst  Run 47, interrupt, BIST result and BIST start mends
+.. 10-mends.rst  Runs 47 and 48, interrupt, BIST result and BIST start mends
 .. ==============================================================
 
 ==============================================================
@@ -8,8 +8,9 @@ Run 47: interrupt crossing, BIST results and BIST start timing
 
 Three faults of the design after release 1.1 are mended together, two
 in the RTL and one in the mode constraints, and laid out in one whole
-run (run 47) from an empty build folder. No ECO script or metal patch
-was written for them.
+run (run 47) from an empty build folder. Run 48 continues run 47's
+build through a new clock leaf stage and signs it off. No ECO script or
+metal patch outside the flow was written for them.
 
 1. Interrupt events around a core reset
 =======================================
@@ -210,3 +211,68 @@ equivalence with release 1.0.1 and its mends, and the corner-scaled
 SRAM timing. The balance stage's bad case (``make balance-cases``)
 failed for ``timing`` on run 47's build, as it must. ``make views``,
 the SDF runs and the views' bad cases were not run on run 47's build.
+
+6. Run 48: clock leaf stage
+===========================
+
+Run 47's slew miss lies below one leaf buffer. On its final database,
+timed at TT with the sign-off extraction, all ten pins over 60 ps hang
+on ``clkbuf_1_1__f__116430__clone311_gclk`` (BUFx12, LVT), which stood
+at 71.8, 102.9 um, next to its gate clone ``_116430__clone311``, while
+its ten registers lay at 107 to 118, 87 to 91 um, about 40 um away.
+The wire sets the slew. In the same session the SLVT twin of the buffer
+read 62.4 ps at TT, and an SLVT gate clone changed nothing, so no Vt
+swap of the balance stage could mend it. No other leaf read over
+55.2 ps at SS.
+
+A clock leaf stage (``make leaf``, flow/leaf.tcl and flow/leaf_check.tcl,
+7ac616f and its successor) now stands between the leaf balance and the
+final stage. It times the register clock pins at SS on the closing
+repair's parasitics, moves each clock buffer whose registers read over
+60 ps there to the centre of its registers, routes its two nets again,
+extracts and times every mode. A hold miss after a move gives the
+moved buffers the next slower Vt, which changes no wire.
+
+Run 48 is ``make signoff`` at 8 threads in run 47's checkout and build,
+continued at f0a5a58, so every stage up to the leaf balance is run
+47's. The first trial of the stage failed its check, and make deleted
+its routed database with it. The route now writes a file of its own,
+and the check has its own target. Run 48's leaf stage:
+
+- moved the one buffer over the limit (67.6 ps at SS) from 71.8, 102.9
+  um to 112.4, 88.6 um;
+- detailed routing on the routed database ended with 0 markers after
+  43 minutes (1,167, 1,101, 1,101, 3 and 0 markers over five passes);
+- the worst register clock-pin slew then read 54.6 ps at SS;
+- ``u_reload.g_place[0].data[56]`` missed hold by 1.6 ps at FF in every
+  mode. Its scan input comes from ``data[149]``, one of the moved
+  buffer's registers, which were now clocked earlier;
+- one round gave the moved buffer RVT, and every mode then met: setup
+  +7.5 ps at SS, hold +2.5 ps at FF.
+
+In the same checkout, ``signoff run --only exceptions --record`` renewed
+the two figures that the removed case analyses change (exceptions 24,
+excepted endpoints 17,000; the exceptions check passed 3 of 3 items),
+and signoff/pending was emptied.
+
+======================================  ==============================================
+Run 48 (commit f0a5a58)                 Result
+======================================  ==============================================
+whole sign-off run                      SIGNOFF PASS: 29 passed; not applicable:
+                                        frozen, antenna, rebuilt, levels, faults
+setup, hold                             +7.5 ps at SS, +2.5 ps at FF, every mode;
+                                        shift +947.7 ps setup at SS
+clock-pin slew at TT                    51.3 ps worst, 0 of 10,279 pins over 60 ps
+IR drop                                 VDD 1.86%, VSS 1.83% (estimate)
+power                                   64.97 mW on the workload at TT (estimate);
+                                        clock 8.35 mW, sequential 5.17 mW
+cells, area                             71,349 cells, 10,602 um2 of cells, die
+                                        31,994 um2, 65,742 cells after synthesis
+record                                  16 of 16 items within tolerance
+======================================  ==============================================
+
+The BIST start transition was not timed again on run 48's database.
+The leaf stage changed only the clock of ten ``u_reload`` registers,
+none of them on that transition, so run 47's figures (+128.2 ps setup
+at SS, +3.2 ps hold at FF) are the latest.
+

@@ -414,14 +414,24 @@ exist at that stage. The commit is the one whose files made the run.
      - 0
      - 0
      - global route stopped once (GRT-0229 in setup repair), then met the flow view with setup repair keeping buffers; detailed routing 0 markers in 1 h 41 min; first closing repair: its setup repair's clone made five gate enables miss by 35.4 ps once routed, and the leaf balance stopped (spread 64.2 ps, window 55); second closing repair (no new cell in setup repair) 0 markers in 52 min; leaf balance 63 cells to SLVT, 67 to RVT, spread 55.0 ps; final 71,349 cells, 10,602 um2; SIGNOFF FAIL (27 passed): clock-pin slew 63.6 ps at TT on 10 pins, record of exceptions (24 against 27); IR 1.86/1.83%, 64.97 mW; BIST start transition +128.2 ps setup at SS
+   * - 48
+     - ``make signoff`` in run 47's checkout and build, continued at the clock leaf stage, 8 threads
+     - 7ac616f, f0a5a58
+     - +7.5
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - clock leaf stage: the leaf buffer of 10 registers at 67.6 ps of slew at SS moved 40 um to their centre, its two nets routed again (0 markers, 43 min), one hold miss of 1.6 ps at FF met by giving it RVT; record of exceptions renewed by --only exceptions --record; SIGNOFF PASS (29 checks), clock-pin slew 51.3 ps at TT, IR 1.86/1.83%, 64.97 mW, 71,349 cells
 
 Runs 32 to 34 and 37 were trials of release 1.1 whose build folders and
 records were lost with their machine; release 1.1 was begun again from
 release 1.0.1 in runs 39 to 45, recorded in "Runs 39 to 45: clock
 gating, area and power recovery". Run 47, the layout of the mends to
 the interrupt crossing, the BIST result copies and the BIST start
-timing, is recorded in "Run 47: interrupt crossing, BIST results and
-BIST start timing".
+timing, and run 48, which signs it off after a clock leaf stage, are
+recorded in "Run 47: interrupt crossing, BIST results and BIST start
+timing".
 
 Runs 05 to 07 time the flow SDC alone, with placement or global-route
 parasitics, at SS and FF, so "0 or better" is the flow's own view and
