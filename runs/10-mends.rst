@@ -276,3 +276,14 @@ The leaf stage changed only the clock of ten ``u_reload`` registers,
 none of them on that transition, so run 47's figures (+128.2 ps setup
 at SS, +3.2 ps hold at FF) are the latest.
 
+The own checks ran on run 48's final netlist and database as part of
+``make signoff`` (``make -k checks shift-hops clock-gates rtl-equiv``
+with the final SPEF, then ``make macro-timing``), and every item passed
+(168 items, none failed): the core registers at 485 to 540 ps (skew
+55 ps, at most 60; macros 64 ps ahead), 2,710 shift hops at +17.3 ps of
+hold at SS and +2.5 ps at FF, BIST on all 12 macros with the per-macro
+faults, the scan flush and pattern, the four-state reset,
+launch-on-capture and the rest as in run 47. The clock leaf stage's bad
+case (``make leaf-cases``) failed for ``slew`` on run 48's build, as it
+must (54.6 ps against a limit of 40 ps, below 17 clock buffers).
+

@@ -11,15 +11,17 @@ March C- memory BIST and an IEEE 1149.1 TAP.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the final GDS of run 47 (the mends after release 1.1,
-commit deba044; not signed off), drawn by `make picture`: the standard-cell rows in blue (M1), the M5
+The picture is the final GDS of run 48 (the mends after release 1.1,
+commit f0a5a58; SIGNOFF PASS, not a release), drawn by `make picture`: the standard-cell rows in blue (M1), the M5
 routing in red, and the SRAM macros dark with their names, since their
 GDS views are empty. The four data macros lie along the north edge, the
 four check macros below them, the four staging macros in the south
 band, and the APB, TAP and scan pins on the west edge.
 
 **Status: release 1.1 signed off by the sign-off command, with three
-listed misses.** Run 43 is one `make signoff` from an empty build
+listed misses; main, with the mends after it, signed off by the
+sign-off command in run 48 (SIGNOFF PASS, commit f0a5a58), not a
+release.** Run 43 is one `make signoff` from an empty build
 folder in a clean checkout of 72d3ba8, stopped once in the closing
 repair's routing and resumed there in the same checkout. Release 1.1
 is commit df9b631, which adds three commits that no layout stage reads
@@ -61,19 +63,25 @@ mbist and func modes. The testbench checks the first two and fails on
 the RTL before the mends. **Run 47**, a whole `make signoff` of these
 mends from an empty build folder, continued at three later commits of
 the flow (global-route repair, closing repair, leaf balance; deba044),
-ends **SIGNOFF FAIL** with 27 checks passing: clock-pin slew reads 63.6
-ps at TT on 10 of 10,279 pins against 60 ps, and the record check sees
-the three case analyses that the mends removed (exceptions 24 against
-27). Both stand in signoff/pending. Setup is +7.6 ps at SS and hold
-+2.8 ps at FF in every mode, and the BIST start transition keeps +128.2
-ps of setup at SS (runs/10-mends.rst). The mends are therefore not
-signed off, and the targets table keeps release 1.1's figures, with run
-47's in rows of their own. Every own check passes on run 47's final
-netlist, among them BIST on all 12 macros, the scan flush, the
-four-state reset and core skew 55 ps; `make views` and the SDF runs
-were not run on it. CI (.ci/run) passed in a fresh clone of
-6eaa4c7, which holds the mends, their tests and run 47's flow changes,
-in 786 s with an empty HOME.
+ended SIGNOFF FAIL on clock-pin slew (63.6 ps at TT on the ten
+registers of one leaf buffer placed 40 um from them) and on the record
+of the exceptions that the mends changed. A clock leaf stage (`make
+leaf`, flow/leaf.tcl, flow/leaf_check.tcl) now moves such a buffer to
+its registers' centre on the routed database and routes its two nets
+again. **Run 48**, `make signoff` in run 47's checkout and build
+continued at f0a5a58 (the leaf stage, the renewed record of the
+exceptions, and an empty signoff/pending), ends **SIGNOFF PASS** (29
+checks): setup +7.5 ps at SS and hold +2.5 ps at FF in every mode,
+clock-pin slew 51.3 ps at TT, IR 1.86%/1.83% and 64.97 mW (estimates),
+71,349 cells. Every own check passes on run 48's final netlist and database (168
+items): BIST on all 12 macros with the per-macro faults, the scan flush
+and pattern, the four-state reset, core skew 55 ps, 2,710 shift hops at
++17.3/+2.5 ps, launch-on-capture, the clock gates, the equivalence and
+the macro timing. The mends are signed off on main but
+are no release: runs 47 and 48 were not built in one run from a clean
+checkout, and the targets table keeps release 1.1's figures with runs
+47 and 48 in rows of their own. CI (.ci/run) passed in a fresh clone of b26bcd2, which holds the
+leaf stage and run 48's records, in 808 s with an empty HOME.
 Release 1.0.1 (748e53b, run 38) stays tagged v1.0.1 with
 doc/release-1.0.1.rst, and release 1.0 (727a57a, run 26) v1.0 with
 doc/release-1.0.rst.
@@ -84,9 +92,9 @@ proves each changed RTL module sequentially equivalent to release 1.0.1
 (`make rtl-equiv`), times the SRAMs with their views scaled to each
 corner in every mode (block specification, section 11.3), and follows
 the smaller area with a smaller core. The main branch after df9b631
-also shares the tree stage's lift buffers on tree nets (4d081d0, run 44,
-to global route only), so its tree stage differs from release 1.1's and
-is not signed off.
+also shares the tree stage's lift buffers on tree nets (4d081d0), so
+its tree stage differs from release 1.1's; runs 47 and 48 laid it out
+and signed it off.
 
 ## Targets and results
 
@@ -111,8 +119,9 @@ views, and IR on the limits' added SRAM power, so they are estimates.
 | Clock trees at SS (block specification, section 10) | core insertion at most 560 ps, skew at most 60 ps, SRAM clocks 30 to 70 ps early | **miss**: core 490 to 559 ps, skew 69 ps (1st to 99th percentile 493.0 to 545.5 ps); SRAM clocks 63 ps early; APB 136 to 163 ps, TAP 90 to 117 ps | run 43, df9b631 |
 | Clock trees at SS, with the leaf balance stage (main) | as above | core 490 to 544 ps, skew 55 ps; SRAM clocks 63 ps early; SIGNOFF PASS with setup +7.0 ps, hold +2.3 ps | run 46, 8ec15ac |
 | Clock-pin slew | at most 60 ps at TT | 54.9 ps worst | run 43, df9b631 |
-| Clock-pin slew, with the mends (main) | at most 60 ps at TT | **miss**: 63.6 ps on 10 of 10,279 pins | run 47, deba044 |
-| Every mode at SS and FF, with the mends (main) | 850 MHz (1.176 ns) | setup +7.6 ps at SS, hold +2.8 ps at FF; BIST start transition +128.2 ps setup at SS, +3.2 ps hold at FF; IR 1.86/1.83%, 64.97 mW (estimates); SIGNOFF FAIL on slew and record | run 47, deba044 |
+| Clock-pin slew, with the mends (main) | at most 60 ps at TT | 51.3 ps worst, 0 of 10,279 pins over (run 47: 63.6 ps on 10 pins, before the clock leaf stage) | run 48, f0a5a58 |
+| Every mode at SS and FF, with the mends (main) | 850 MHz (1.176 ns) | setup +7.5 ps at SS, hold +2.5 ps at FF; IR 1.86/1.83%, 64.97 mW (estimates); SIGNOFF PASS (29 checks) | run 48, f0a5a58 |
+| BIST start transition, with the mends (main) | timed in mbist at SS and FF | +128.2 ps setup at SS, +3.2 ps hold at FF (OpenSTA query of run 47's final database; not timed again on run 48's, whose leaf stage changed no register on it) | run 47, deba044 |
 | BIST on every macro | passes on the final routed netlist | 12 of 12 pass, and a stuck-at 1 and a stuck-at 0 planted in each macro are each flagged on that macro alone, at zero delay and with SDF delays at SS and FF (`make sdf-bist`, runs/bist_sdf_results.txt) | run 43, df9b631 |
 | DRC, LVS, routing | clean | DRC: 0 judged markers in the 69 of 345 windows that the deck ran on (markers in 17 rules that stock blocks also break are not judged; the SRAMs are black boxes); LVS clean; 0 router markers | run 43, df9b631 |
 | Line updates | at least 2,000 per kcycle | 2001 | run 43, df9b631 |
@@ -264,14 +273,15 @@ and doc/release-1.1.rst):
 
 Open, and weaknesses:
 
-- run 47 (the mends of the interrupt crossing, the BIST result copies
-  and the BIST start timing, runs/10-mends.rst) ends SIGNOFF FAIL on
-  clock-pin slew (63.6 ps at TT on 10 pins, at most 60; cause not
-  established, and main's tree stage with shared lift had not run past
-  global route before) and on the record of exceptions, which the
-  mends changed on purpose and which `signoff run --record` renews only
-  on a run that otherwise passes; both are in signoff/pending, and
-  these mends are not signed off;
+- the mends (runs 47 and 48, runs/10-mends.rst) are signed off on main
+  but are no release, since they were not built in one run from a clean
+  checkout; `make views` and the SDF runs did not run on their build;
+- the clock leaf stage's bad case (`make leaf-cases`) lowers its limit;
+  no case gives it a database with a far leaf buffer, and its hold
+  round (a slower Vt for the moved buffers) has no case of its own.
+  Its routing session reroutes the whole die (43 minutes in run 48).
+  Why the tree stage left a leaf buffer 40 um from its registers, next
+  to its gate clone, is not established;
 - the leaf balance stage now also slows early registers (LVT to RVT);
   no bad case gives it a slew miss from such a swap;
 - the testbench's BIST_STATUS read after a second start cannot fail on
@@ -352,8 +362,10 @@ Open, and weaknesses:
   unit (the same shape, one register each), the result procedures of the project's
   Tcl checks, the run-time TT views rule in flow/timing_model.mk and
   scripts/macro_timing.mk, the clock-root walk of scripts/shift_hops.tcl
-  and scripts/chain_balance.tcl, and the input declarations of the
-  gate-level benches.
+  and scripts/chain_balance.tcl, the input declarations of the
+  gate-level benches, and the mode timing and router-marker count of
+  flow/leaf_check.tcl against flow/balance.tcl and flow/route.tcl (left
+  so that the stages that run 48 kept from run 47 keep their inputs).
 
 Every bad case in tests/cases fails its check for the item it names.
 `make views-cases` and `make checks-cases` ran in full on the builds of
@@ -371,8 +383,9 @@ cases failed for its item, among them the SDC case added in 1.1
 rtl-equiv-cases breakdown-cases` at df9b631 (4 minutes). The second
 equivalence case, control mutant 109 (2ef17c0), is on main only; it
 was refused when it was added. The leaf balance stage's case (`make
-balance-cases`) fails for its item on run 46's build, and the three
-SDF cases (`make sdf-cases`) on run 43's.
+balance-cases`) fails for its item on run 46's build, the clock leaf
+stage's case (`make leaf-cases`) on run 48's, and the three SDF cases
+(`make sdf-cases`) on run 43's.
 
 ## Building and testing
 
@@ -403,7 +416,7 @@ its check for the item it names.
 
 | Target | What it runs |
 |---|---|
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `balance`, `final` | the stages of the flow, each rebuilt when the content of its inputs changes; `balance` gives clock cells of late core registers a faster threshold voltage on the routed database and times every mode |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `balance`, `leaf`, `final` | the stages of the flow, each rebuilt when the content of its inputs changes; `balance` gives clock cells of late core registers a faster threshold voltage on the routed database and times every mode; `leaf` moves a clock buffer whose register pins read over 60 ps of slew at SS to its registers' centre, routes its nets again and times every mode |
 | `make early`, `make check-floorplan` | `signoff run --early` and the floorplan check on the placed database |
 | `make early-ir` | static IR at the floorplan with sign-off's power model |
 | `make checks` | scan flush, chain balance, four-state reset, SLVT share, core shape, clock trees, BIST, shift exception, per-macro BIST faults, STIL-driven shift, launch-on-capture and scan enable on the final netlist |
