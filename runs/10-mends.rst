@@ -287,3 +287,28 @@ launch-on-capture and the rest as in run 47. The clock leaf stage's bad
 case (``make leaf-cases``) failed for ``slew`` on run 48's build, as it
 must (54.6 ps against a limit of 40 ps, below 17 clock buffers).
 
+Then ``make -k -j3 views sdf-bist sdf-loc THREADS=4`` ran on run 48's
+build at b26bcd2 (about 65 minutes):
+
+- ``make views`` wrote every view and read each back, and every view
+  check passed but one item of the Liberty models' check: the setup of
+  ``scan_in[8]`` under the strong driver (BUFx16f, 60 fF) is 5.5 ps (SS)
+  and 5.0 ps (TT, over by less than 0.1 ps) more optimistic than the
+  flat block, against 5.0 ps allowed. Release 1.1 missed the same item
+  at ``scan_in[7]``. The cause was not examined on run 48;
+- ``make sdf-bist`` passed at SS and FF: BIST on all 12 macros with SDF
+  delays, and the stuck bits planted in each macro flagged on that
+  macro alone (runs/bist_sdf_results.txt, now from run 48);
+- ``make sdf-loc`` **failed** at SS: the pulses, their spacing, their
+  start and the count passed, but 7 of the 16 chains unloaded values
+  that differ from the scan-inserted netlist's capture (1 to 273 bits a
+  chain; first ``u_reload.rld_poison[1]``, ``u_apb.err_line[3]``,
+  ``g_bank[0].u_bank.cme_syndrome[1]``, ``g_bank[0].u_bank.wr_data[80]``).
+  The zero-delay run of the same final netlist passed, and so did the
+  sign-off timing of the capture mode (setup +7.5 ps at SS, hold +2.5 ps
+  at FF). The FF run did not start, since make stopped that target at
+  SS. The cause is not established. Run 43 passed this check; runs 47
+  and 48 are the first layouts of the mends to run it;
+- ``make views-cases`` and ``make sdf-cases`` were not run on run 48's
+  build.
+

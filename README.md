@@ -73,11 +73,16 @@ continued at f0a5a58 (the leaf stage, the renewed record of the
 exceptions, and an empty signoff/pending), ends **SIGNOFF PASS** (29
 checks): setup +7.5 ps at SS and hold +2.5 ps at FF in every mode,
 clock-pin slew 51.3 ps at TT, IR 1.86%/1.83% and 64.97 mW (estimates),
-71,349 cells. Every own check passes on run 48's final netlist and database (168
+71,349 cells. Every own check of `make signoff` passes on run 48's final netlist and database (168
 items): BIST on all 12 macros with the per-macro faults, the scan flush
 and pattern, the four-state reset, core skew 55 ps, 2,710 shift hops at
 +17.3/+2.5 ps, launch-on-capture, the clock gates, the equivalence and
-the macro timing. The mends are signed off on main but
+the macro timing, and so does BIST with SDF delays at SS and FF (`make
+sdf-bist`). **Launch-on-capture with SDF delays fails at SS** (`make
+sdf-loc`: 7 of 16 chains unload values that differ from the
+scan-inserted netlist's capture; cause not established), and the
+Liberty models' check misses one item (`scan_in[8]`, 5.5 ps against
+5.0 ps), as in release 1.1. The mends are signed off on main but
 are no release: runs 47 and 48 were not built in one run from a clean
 checkout, and the targets table keeps release 1.1's figures with runs
 47 and 48 in rows of their own. CI (.ci/run) passed in a fresh clone of b26bcd2, which holds the
@@ -275,7 +280,18 @@ Open, and weaknesses:
 
 - the mends (runs 47 and 48, runs/10-mends.rst) are signed off on main
   but are no release, since they were not built in one run from a clean
-  checkout; `make views` and the SDF runs did not run on their build;
+  checkout;
+- **own check failed on run 48's build:** `make sdf-loc` at SS unloads
+  values that differ from the scan-inserted netlist's capture in 7 of
+  16 chains (1 to 273 bits a chain), while the zero-delay run and the
+  sign-off timing of the capture mode pass; the cause is not
+  established, and the FF run did not start. `make sdf-bist` passes at
+  SS and FF there (runs/bist_sdf_results.txt, run 48);
+- on run 48's build the Liberty models' check misses one item, as in
+  release 1.1: the setup of `scan_in[8]` under the strong driver is
+  5.5 ps (SS) and 5.0 ps (TT) more optimistic than the flat block,
+  against 5.0 ps; every other view check passes. `make views-cases` and
+  `make sdf-cases` were not run on that build;
 - the clock leaf stage's bad case (`make leaf-cases`) lowers its limit;
   no case gives it a database with a far leaf buffer, and its hold
   round (a slower Vt for the moved buffers) has no case of its own.
