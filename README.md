@@ -85,8 +85,8 @@ Liberty models' check misses one item (`scan_in[8]`, 5.5 ps against
 5.0 ps), as in release 1.1. The mends are signed off on main but
 are no release: runs 47 and 48 were not built in one run from a clean
 checkout, and the targets table keeps release 1.1's figures with runs
-47 and 48 in rows of their own. CI (.ci/run) passed in a fresh clone of b26bcd2, which holds the
-leaf stage and run 48's records, in 808 s with an empty HOME.
+47 and 48 in rows of their own. CI (.ci/run) passed in a fresh clone of 8a3e06d, which holds the
+leaf stage and run 48's records, in 777 s with an empty HOME.
 Release 1.0.1 (748e53b, run 38) stays tagged v1.0.1 with
 doc/release-1.0.1.rst, and release 1.0 (727a57a, run 26) v1.0 with
 doc/release-1.0.rst.
