@@ -80,7 +80,8 @@ balance-cases: $(BUILD)/balance/$(DESIGN).odb
 # ==============================================================
 
 # Moves a clock buffer whose register pins are over the clock-pin slew
-# limit at the slow corner to its registers' centre and routes its nets
+# limit at the slow corner to its registers' centre, and an input port
+# buffer more than 10 um from its pin to the pin, and routes their nets
 # again (flow/leaf.tcl; the routing session takes the routing stage's
 # fixed 12 threads). flow/leaf_check.tcl then checks the slew and every
 # mode, in a target of its own, so that a failed check keeps the routed
@@ -107,12 +108,14 @@ $(BUILD)/leaf/$(DESIGN).odb: $(BUILD)/leaf/check.sha
 
 leaf: $(BUILD)/leaf/$(DESIGN).odb
 
-# The bad case checks the stage's own database against a lower limit,
-# in a folder of its own
+# The bad cases check the stage's own database against a lower slew
+# limit and a shorter port distance, each in a folder of its own
 leaf-cases: CHECKS = $(BUILD)/leaf
 leaf-cases: $(BUILD)/leaf/$(DESIGN).odb
 	$(call refuse,tests/cases/leaf_limit.txt,LEAF_LIMIT=40 LEAF_DB=$(BUILD)/leaf/$(DESIGN).odb \
 	    LEAF_SPEF=$(BUILD)/leaf/routed.spef LEAF_OUT=$(BUILD)/leaf/cases/limit $(OPENROAD) flow/leaf_check.tcl)
+	$(call refuse,tests/cases/leaf_port_limit.txt,PORT_LIMIT=0.5 LEAF_DB=$(BUILD)/leaf/$(DESIGN).odb \
+	    LEAF_SPEF=$(BUILD)/leaf/routed.spef LEAF_OUT=$(BUILD)/leaf/cases/port $(OPENROAD) flow/leaf_check.tcl)
 
 # ==============================================================
 # Final database, netlist, GDS and picture

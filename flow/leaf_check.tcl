@@ -1,9 +1,11 @@
 # ==============================================================
-# leaf_check.tcl  Extraction, slew and mode timing of the clock leaf stage
+# leaf_check.tcl  Extraction, slew, port buffers and mode timing of the leaf stage
 # ==============================================================
 # Reads build/leaf/routed.odb, which flow/leaf.tcl wrote, extracts it
 # where a buffer moved, and reads the slew of every register clock pin
 # at the slow corner: a pin over the limit stops the stage (FAIL slew).
+# An input port buffer more than PORT_LIMIT from its pin stops it too
+# (FAIL port).
 # Every mode is then timed at both corners, each in a session of its
 # own. A moved buffer reaches its registers through a shorter wire, so
 # they are clocked earlier than in the leaf balance stage, which met
@@ -13,13 +15,15 @@
 # after those rounds, or router markers (FAIL route) stop the stage
 # (FAIL timing). Writes build/leaf/$design.odb once every check passes.
 #   LEAF_LIMIT  slew limit in ps (default 60)
+#   PORT_LIMIT  distance from a port pin to its buffer in um (default 10)
 #   LEAF_DB, LEAF_SPEF, LEAF_OUT  database, parasitics and output folder
 #          in place of the stage's own, for the bad case
 
 source flow/setup.tcl
 source flow/leaf_common.tcl
 
-set limit    [expr {[info exists ::env(LEAF_LIMIT)] ? $::env(LEAF_LIMIT) : 60.0}]
+set limit      [expr {[info exists ::env(LEAF_LIMIT)] ? $::env(LEAF_LIMIT) : 60.0}]
+set port_limit [expr {[info exists ::env(PORT_LIMIT)] ? $::env(PORT_LIMIT) : 10.0}]
 set database [expr {[info exists ::env(LEAF_DB)] ? $::env(LEAF_DB) : "build/leaf/routed.odb"}]
 set spef     [expr {[info exists ::env(LEAF_SPEF)] ? $::env(LEAF_SPEF) : "build/leaf/routed.spef"}]
 set out      [expr {[info exists ::env(LEAF_OUT)] ? $::env(LEAF_OUT) : "build/leaf"}]
@@ -77,6 +81,19 @@ proc check_slew {} {
     }
 }
 check_slew
+
+# Port buffers against their pins
+set ports [port_buffers]
+if {![dict size $ports]} { utl::error FLW 80 "no port buffer found" }
+set far [dict filter $ports script {name entry} { expr {[lindex $entry 1] > $port_limit} }]
+set furthest [lindex [lsort -real -decreasing -index 1 [dict values $ports]] 0]
+puts [format "Leaf: %d port buffers, the furthest %.1f um from port %s (at most %.1f)" \
+          [dict size $ports] [lindex $furthest 1] [lindex $furthest 0] $port_limit]
+if {[dict size $far]} {
+    puts [format "FAIL port %d port buffers over %.1f um from their pins, the furthest %.1f um from %s" \
+              [dict size $far] $port_limit [lindex $furthest 1] [lindex $furthest 0]]
+    utl::error FLW 81 "port buffers over $port_limit um from their pins"
+}
 
 # Every mode in a session of its own; returns the counts of setup and
 # electrical misses and of hold misses
