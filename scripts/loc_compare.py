@@ -4,11 +4,16 @@
 # ==============================================================
 # python3 scripts/loc_compare.py nets NETLIST MONITORS
 # python3 scripts/loc_compare.py CHAIN_FILE FINAL_NETLIST FINAL_RECORD SCAN_RECORD
+#   LOC_REFERENCE  what SCAN_RECORD is, for the messages (default the
+#                  scan-inserted netlist)
 
+import os
 import re
 import sys
 
 CHAINS   = 16
+# What the second record is, for the messages
+REFERENCE = os.environ.get("LOC_REFERENCE", "the scan-inserted netlist")
 FAILED   = []
 OCC_GATE = "u_clkgate.u_icg"
 CORE_MUX = "u_clkmux.u_mux"
@@ -272,10 +277,10 @@ print("INFO %d APB flops saw %s tck edge(s) while scan_en was low" % (len(apb), 
 print("INFO %d macro clock pins saw %s edge(s)" % (len(macros), "/".join(map(str, macro_edges))))
 print("INFO %d of %d unscanned flops saw edges while scan_en was low (free-running clk or core clock)"
       % (len(free_running), len(unscanned)))
-print("INFO scan-inserted netlist: %s passed %d pulse(s)" % (OCC_GATE, len(edges(scan, OCC_GATE, "GCLK"))))
+print("INFO %s: %s passed %d pulse(s)" % (REFERENCE, OCC_GATE, len(edges(scan, OCC_GATE, "GCLK"))))
 
 # ==============================================================
-# Unloaded state against the scan-inserted netlist
+# Unloaded state against the reference record
 # ==============================================================
 
 if final["header"] != scan["header"] or final["load"] != scan["load"]:
@@ -304,18 +309,18 @@ for chain in range(CHAINS):
     if bad:
         differing += 1
         first = ", ".join(names[length - 1 - index] for index in bad[:3])
-        result("chain%d" % chain, False, "%d flops, %d bits differ from the scan-inserted netlist, first %s"
-               % (length, len(bad), first))
+        result("chain%d" % chain, False, "%d flops, %d bits differ from %s, first %s"
+               % (length, len(bad), REFERENCE, first))
     else:
-        result("chain%d" % chain, True, "%d flops, unloaded bits equal the scan-inserted netlist's" % length)
+        result("chain%d" % chain, True, "%d flops, unloaded bits equal those of %s" % (length, REFERENCE))
 
 print("INFO the capture changed %d of %d flops from the loaded state" % (changed, total))
 if differing:
-    result("capture", False, "%d of %d chains differ from the scan-inserted netlist" % (differing, CHAINS))
+    result("capture", False, "%d of %d chains differ from %s" % (differing, CHAINS, REFERENCE))
 elif changed == 0:
     result("capture", False, "unloaded state equals the loaded state, so nothing was captured")
 else:
-    result("capture", True, "%d flops in %d chains equal the scan-inserted netlist's capture bit by bit" % (total, CHAINS))
+    result("capture", True, "%d flops in %d chains equal the capture of %s bit by bit" % (total, CHAINS, REFERENCE))
 
 # ==============================================================
 # Verdict

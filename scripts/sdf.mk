@@ -132,38 +132,45 @@ sdf-bist: $(SIM)/bist_SS.vvp $(SIM)/bist_FF.vvp
 	$(SDF_RUNS) results $(SDF_BUILD)/bist_results_$(SDF_COMMIT).txt $(SDF_BUILD)/sdf \
 	    SS:$(SIM)/bist_SS FF:$(SIM)/bist_FF
 
-# The zero-delay run of the same netlist and models is the reference, so
-# that the compare sees what the delays change and nothing else
-$(SIM)/loc_zero.vvp: $(SIM)/names.txt $(SIM)/macros.v $(SIM)/cells.v $(SIM)/loc_clock_nets.svh scripts/loc_tb.sv \
+# The reference is the same netlist and models with no delay but a 1 ps
+# clock-to-output delay on every register, latch and macro
+# (scripts/sdf_models.py unit), so that the compare sees what the delays
+# change and nothing else, and no register takes a value launched in the
+# same time step
+$(SIM)/unit.v: $(SIM)/names.txt $(SIM)/cells.v $(SIM)/macros.v scripts/sdf_models.py
+	$(SDF_MODELS) unit $(SIM)/$(DESIGN).v $(SIM)/unit_paths.txt $(SIM)/unit_wires.txt $(SIM)/cells.v $(SIM)/macros.v
+	$(SDF_MODELS) annotate $(SIM)/$(DESIGN).v $(SIM)/unit_paths.txt $(SIM)/unit_wires.txt $@
+
+$(SIM)/loc_unit.vvp: $(SIM)/unit.v $(SIM)/macros.v $(SIM)/cells.v $(SIM)/loc_clock_nets.svh scripts/loc_tb.sv \
                      scripts/dut_instance.svh
-	$(SDF_IVERILOG) -I $(SIM) -I scripts -s loc_tb -o $@ $(SIM)/macros.v $(SIM)/cells.v $(SIM)/$(DESIGN).v scripts/loc_tb.sv \
+	$(SDF_IVERILOG) -I $(SIM) -I scripts -s loc_tb -o $@ $(SIM)/macros.v $(SIM)/cells.v $< scripts/loc_tb.sv \
 	    > $(basename $@)_build.log 2>&1 || { grep -Ev $(SDF_WARNINGS) $(basename $@)_build.log | tail -5; exit 1; }
 
-$(SIM)/loc_zero/record.txt: $(SIM)/loc_zero.vvp
+$(SIM)/loc_unit/record.txt: $(SIM)/loc_unit.vvp
 	$(call sdf_sim,$<,$(@D),+record=$@,LOC_EXIT)
-	$(call report,loc_zero_simulator,$(SDF_RUNS) log $(@D)/simulation.log $(@D)/bench.log)
+	$(call report,loc_unit_simulator,$(SDF_RUNS) log $(@D)/simulation.log $(@D)/bench.log)
 
 # The record's edges are moved back to their clk rise before the compare,
 # whose pulse checks assume zero delay
 define loc_judge
 	$(call report,$(notdir $(1))_simulator,$(SDF_RUNS) log $(1)/simulation.log $(1)/bench.log)
 	$(call report,$(notdir $(1))_record,$(SDF_RUNS) record $(1)/record.txt $(1)/record_at_rise.txt)
-	$(call report,$(notdir $(1)),python3 scripts/loc_compare.py $(SDF_CHAINS) $(SDF_NETLIST) \
-	    $(1)/record_at_rise.txt $(SIM)/loc_zero/record.txt)
+	$(call report,$(notdir $(1)),LOC_REFERENCE="the unit-delay run" python3 scripts/loc_compare.py $(SDF_CHAINS) \
+	    $(SDF_NETLIST) $(1)/record_at_rise.txt $(SIM)/loc_unit/record.txt)
 endef
 
-sdf-loc: $(SIM)/loc_SS.vvp $(SIM)/loc_FF.vvp $(SIM)/loc_zero/record.txt
+sdf-loc: $(SIM)/loc_SS.vvp $(SIM)/loc_FF.vvp $(SIM)/loc_unit/record.txt
 	$(call sdf_sim,$(SIM)/loc_SS.vvp,$(SIM)/loc_SS,+record=$(SIM)/loc_SS/record.txt,LOC_EXIT)
 	$(call sdf_sim,$(SIM)/loc_FF.vvp,$(SIM)/loc_FF,+record=$(SIM)/loc_FF/record.txt,LOC_EXIT)
 	$(call loc_judge,$(SIM)/loc_SS)
 	$(call loc_judge,$(SIM)/loc_FF)
 
-# The kit's cell models against the cell functions of make loc, both at
-# zero delay
-sdf-loc-models: $(SIM)/loc_zero/record.txt
+# The kit's cell models against the cell functions of make loc, the
+# unit-delay run against Verilator's cycle-based one
+sdf-loc-models: $(SIM)/loc_unit/record.txt
 	@test -f $(SDF_VERILATOR_RECORD) || { echo "no record $(SDF_VERILATOR_RECORD); make loc writes it"; exit 1; }
 	$(call report,loc_models,python3 scripts/loc_compare.py $(SDF_CHAINS) $(SDF_NETLIST) \
-	    $(SIM)/loc_zero/record.txt $(SDF_VERILATOR_RECORD))
+	    $(SIM)/loc_unit/record.txt $(SDF_VERILATOR_RECORD))
 
 # ==============================================================
 # Bad cases
@@ -171,6 +178,8 @@ sdf-loc-models: $(SIM)/loc_zero/record.txt
 
 SLOW_CASE       := tests/cases/sdf_slow_macro.txt
 SLOW            := $(SIM)/cases/slow_macro
+LATE_REG_CASE   := tests/cases/sdf_loc_slow_register.txt
+LATE_REG        := $(SIM)/cases/slow_register
 CRASH_CASE      := tests/cases/sdf_simulator_crash.txt
 LATE_CASE       := tests/cases/sdf_record_late_edge.txt
 
@@ -181,14 +190,28 @@ $(SLOW).vvp: $(SLOW).v $(SIM)/macros.v $(SIM)/cells.v $(SIM)/bist_fault_harness.
 	$(SDF_IVERILOG) -s bist_fault_harness -o $@ $(SIM)/macros.v $(SIM)/cells.v $< $(SIM)/bist_fault_harness.sv \
 	    > $(SLOW)_build.log 2>&1 || { grep -Ev $(SDF_WARNINGS) $(SLOW)_build.log | tail -5; exit 1; }
 
+$(LATE_REG).v: $(SDF_BUILD)/sdf/capture_SS.sdf $(SIM)/names.txt $(LATE_REG_CASE) scripts/sdf_models.py
+	$(call annotate,$<,$(LATE_REG),max,$(LATE_REG_CASE))
+
+$(LATE_REG).vvp: $(LATE_REG).v $(SIM)/macros.v $(SIM)/cells.v $(SIM)/loc_clock_nets.svh scripts/loc_tb.sv \
+                 scripts/dut_instance.svh
+	$(SDF_IVERILOG) -I $(SIM) -I scripts -s loc_tb -o $@ $(SIM)/macros.v $(SIM)/cells.v $< scripts/loc_tb.sv \
+	    > $(LATE_REG)_build.log 2>&1 || { grep -Ev $(SDF_WARNINGS) $(LATE_REG)_build.log | tail -5; exit 1; }
+
 # The parsers' own cases, which need no simulation
 sdf-log-cases:
 	$(call refuse,$(CRASH_CASE),$(SDF_RUNS) log $(CRASH_CASE) $(CHECKS)/cases/crash_bench.log)
 	$(call refuse,$(LATE_CASE),$(SDF_RUNS) record $(LATE_CASE) $(CHECKS)/cases/late_edge_at_rise.txt)
 
-sdf-cases: sdf-log-cases $(SLOW).vvp
+sdf-cases: sdf-log-cases $(SLOW).vvp $(LATE_REG).vvp $(SIM)/loc_unit/record.txt
 	$(call sdf_sim,$(SLOW).vvp,$(SLOW),,BIST_EXIT)
 	$(call report,slow_macro_simulator,$(SDF_RUNS) log $(SLOW)/simulation.log $(SLOW)/bench.log)
 	$(call refuse,$(SLOW_CASE),tclsh scripts/bist_faults.tcl $(SLOW)/bench.log $(SDF_NETLIST) $(SDF_NETLIST) $(SDF_DB) \
 	    $(SDF_COMMIT) $(SLOW)/bist_results.txt)
 	@grep '^FAIL' $(CHECKS)/cases/$(notdir $(SLOW_CASE)).log
+	$(call sdf_sim,$(LATE_REG).vvp,$(LATE_REG),+record=$(LATE_REG)/record.txt,LOC_EXIT)
+	$(call report,slow_register_simulator,$(SDF_RUNS) log $(LATE_REG)/simulation.log $(LATE_REG)/bench.log)
+	$(call report,slow_register_record,$(SDF_RUNS) record $(LATE_REG)/record.txt $(LATE_REG)/record_at_rise.txt)
+	$(call refuse,$(LATE_REG_CASE),LOC_REFERENCE="the unit-delay run" python3 scripts/loc_compare.py $(SDF_CHAINS) \
+	    $(SDF_NETLIST) $(LATE_REG)/record_at_rise.txt $(SIM)/loc_unit/record.txt)
+	@grep '^FAIL' $(CHECKS)/cases/$(notdir $(LATE_REG_CASE)).log

@@ -7,6 +7,7 @@
 # python3 scripts/sdf_models.py macros NAMES LIBERTY_FOLDER OUTPUT MODEL...
 # python3 scripts/sdf_models.py sdf NAMES SDF PATHS WIRES max|min [CASE]
 # python3 scripts/sdf_models.py annotate NETLIST PATHS WIRES OUTPUT
+# python3 scripts/sdf_models.py unit NETLIST PATHS WIRES MODELS...
 # python3 scripts/sdf_models.py bench BENCH OUTPUT
 
 import glob
@@ -453,6 +454,51 @@ def annotate(netlist_name, paths_name, wires_name, output_name):
 
 
 # ==============================================================
+# Unit delays for the zero-delay reference
+# ==============================================================
+
+# The reference run has no cell or wire delay except one: each register,
+# latch and macro output changes 1 ps after its clock pin. Every clock
+# pin sees an edge in the time step of the clock source, however many
+# buffers and gates lie on its tree, and no data changes until the next
+# step. With no delay at all, Icarus orders the events of one time step by
+# the depth of each tree, and a register behind more buffers can take the
+# value that a register behind fewer has just launched. Clock gates keep
+# no delay, since their output is a clock.
+UNIT_DELAY = 1.0
+CLOCK_PINS = ("CLK", "clk", "rclk", "wclk")
+
+
+def unit(netlist_name, paths_name, wires_name, models):
+    arcs = {}
+    for model in models:
+        for module in re.finditer(r"^module\s+(\w+)(.*?)^endmodule", read_text(model), re.M | re.S):
+            name, body = module.groups()
+            if name.startswith("ICG"):
+                continue
+            for start, end in re.findall(r"parameter real d_(%s)_(\w+)_r\b" % "|".join(CLOCK_PINS), body):
+                arcs.setdefault(name, []).append((start, end))
+    if not arcs:
+        give_up("no clock to output arc in %s" % " ".join(models))
+    text = read_text(netlist_name)
+    rows = []
+    masters = set()
+    for master, instance in re.findall(r"(?<=\n)\s*([A-Za-z_]\w*)\s+([A-Za-z_]\w*)\s*\(", text):
+        for start, end in arcs.get(master, []):
+            rows.append("%s %s %s %.4f %.4f" % (instance, start, end, UNIT_DELAY, UNIT_DELAY))
+            masters.add(master)
+    if not rows:
+        give_up("no register, latch or macro of %s in %s" % (" ".join(models), netlist_name))
+    with open(paths_name, "w") as output:
+        header(output, "%s and %s" % (netlist_name, " ".join(models)))
+        output.write("\n".join(rows) + "\n")
+    with open(wires_name, "w") as output:
+        header(output, "%s, no wire delays" % netlist_name)
+    print("INFO %s: %d clock to output arcs of %d masters set to %.1f ps, no other delay"
+          % (paths_name, len(rows), len(masters), UNIT_DELAY))
+
+
+# ==============================================================
 # Bench for Icarus
 # ==============================================================
 
@@ -497,6 +543,8 @@ elif len(sys.argv) in (7, 8) and sys.argv[1] == "sdf":
     sdf(*sys.argv[2:7], sys.argv[7] if len(sys.argv) == 8 else "")
 elif len(sys.argv) == 6 and sys.argv[1] == "annotate":
     annotate(*sys.argv[2:])
+elif len(sys.argv) >= 6 and sys.argv[1] == "unit":
+    unit(sys.argv[2], sys.argv[3], sys.argv[4], sys.argv[5:])
 elif len(sys.argv) == 4 and sys.argv[1] == "bench":
     bench(sys.argv[2], sys.argv[3])
 else:
