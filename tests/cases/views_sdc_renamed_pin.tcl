@@ -1,9 +1,14 @@
 # ==============================================================
-# views_sdc_renamed_pin.tcl  Case analysis on a renamed flop
+# views_sdc_renamed_pin.tcl  Constraint on a renamed flop
 # ==============================================================
 # expect FAIL objects
-# The BIST run flag carries another name in the written SDC, as after
-# a netlist change, so its case analysis matches no pin.
+# The first flop that the written SDC names by a pin carries another
+# name, as after a netlist change, so every constraint on its pins
+# matches no pin. The flop is found in the SDC itself, so that the case
+# follows the netlist; an SDC that names no flop pin stops the case.
 
-set sdc_text [string map {u_mbist.running u_mbist.run_flag} $sdc_text]
-puts "Fault: u_mbist.running renamed to u_mbist.run_flag"
+if {![regexp {get_pins \{([^\}/]+)/} $sdc_text -> flop]} {
+    error "the written SDC names no flop pin"
+}
+set sdc_text [string map [list $flop ${flop}_renamed] $sdc_text]
+puts "Fault: $flop renamed to ${flop}_renamed"
