@@ -795,7 +795,10 @@ parasitics. A clock buffer whose registers read more than 60 ps of slew
 there, the sign-off limit at TT, moves to the centre of its registers,
 and its two nets are routed again. A long wire between a leaf buffer and
 its registers sets that slew, and no size or threshold voltage of the
-buffer removes it.
+buffer removes it. The same stage moves each input port buffer more
+than 10 um from its pin to the pin, so that the wire to the loads lies
+behind the buffer and not on the port's net, which the Liberty models
+represent by its pin capacitance alone.
 
 The macro clock pins are clocked about 50 ps ahead of the core
 register tree. A register-to-macro path then needs only about 13 ps of
@@ -1010,7 +1013,9 @@ targets of the placed design. ``make macro-timing`` times the SRAM
 paths with corner-scaled macro views (section 11.3), and ``make
 sdf-bist sdf-loc`` run BIST and launch-on-capture on the final netlist
 with SDF delays at SS and FF, in a simulator that applies no timing
-check. Each fails on its bad case in
+check; the launch-on-capture unload is compared with a run of the same
+netlist in which only registers, latches and macros have a delay, of
+1 ps from their clock. Each fails on its bad case in
 ``tests/cases`` (``make checks-cases``). On the final views of run 26
 (release 1.0) all pass; the clock-tree check reads the core tree's
 insertion at 479 to 522 ps (at most 560 ps), its skew at 43 ps (at most

@@ -1,5 +1,5 @@
 .. ==============================================================
-.. 10-mends.rst  Runs 47 and 48, interrupt, BIST result and BIST start mends
+.. 10-mends.rst  Runs 47 to 49, interrupt, BIST result and BIST start mends
 .. ==============================================================
 
 ==============================================================
@@ -9,8 +9,11 @@ Run 47: interrupt crossing, BIST results and BIST start timing
 Three faults of the design after release 1.1 are mended together, two
 in the RTL and one in the mode constraints, and laid out in one whole
 run (run 47) from an empty build folder. Run 48 continues run 47's
-build through a new clock leaf stage and signs it off. No ECO script or
-metal patch outside the flow was written for them.
+build through a new clock leaf stage and signs it off. Run 49 runs that
+stage again with the input port buffers moved to their pins, and is the
+layout of main; it also takes the launch-on-capture check's new
+reference. No ECO script or metal patch outside the flow was written
+for them.
 
 1. Interrupt events around a core reset
 =======================================
@@ -311,4 +314,130 @@ build at b26bcd2 (about 65 minutes):
   and 48 are the first layouts of the mends to run it;
 - ``make views-cases`` and ``make sdf-cases`` were not run on run 48's
   build.
+
+7. Run 49: port buffers at their pins, launch-on-capture reference
+==================================================================
+
+**Launch-on-capture with SDF delays.** ``make sdf-loc`` compared the
+SS-annotated unload of run 48's final netlist with an Icarus run of the
+same netlist at zero delay. A probe of both runs that printed D, SE, SI
+and QN of every register at each of its clock edges in the capture
+window, and a comparison of the three unloads with Verilator's
+cycle-based record of the scan-inserted netlist (``make loc``), gave:
+
+===========================================  =============================
+Unloads compared, run 48's final netlist     Bits that differ (16 chains)
+===========================================  =============================
+SS-annotated against zero delay (the check)  664 in 7 chains
+zero delay against Verilator                 681 in 8 chains
+SS-annotated against Verilator               19 in 5 chains
+SS-annotated against unit delay              0
+===========================================  =============================
+
+At zero delay every clock edge reaches every register pin in the time
+step of the clock source, and Icarus takes the events of that step in
+the order in which the buffers of each tree pass them on. A register
+behind fewer buffers can therefore change its output, and the logic
+behind it, before a register behind more buffers takes its edge, which
+then takes the new value. The reference was wrong, not the netlist:
+the SS run follows the timed netlist, and the sign-off timing of the
+capture mode passed. The check now compares with a run in which every
+register, latch and macro output changes 1 ps after its clock pin and
+nothing else has delay (``sdf_models.py unit``, 10,291 arcs), so every
+clock pin has its edge before any data moves. Its new bad case raises
+the clock-to-output of bank 3's ``syn_place[0]`` to 1400 ps in the SS
+SDF (tests/cases/sdf_loc_slow_register.txt). The 19 bits between the
+annotated runs and Verilator are 17 flops of the BIST results
+(``u_mbist.fail_q``, ``done_q``, the start synchronizer and
+``u_apb.bist_fail_apb``), whose cause is not established, and two ECC
+syndrome flops of bank 1 that Icarus reads as unknown from a macro word
+that was never written; ``make sdf-loc-models`` keeps that difference
+as a listed miss.
+
+**Liberty models.** The closing repair inserts each input port buffer
+with ``insert_buffer`` and leaves it where the tool puts it, at its
+loads. On run 48's final database the buffer of ``scan_in[8]`` stood
+133.9 um from its pin and that of ``scan_in[14]`` 134.5 um; 25 input
+buffers stood more than 10 um away. The wire to such a buffer lies on
+the port's own net, which the models represent by a pin capacitance
+alone, so under the strong driver the model read ``scan_in[8]`` 5.5 ps
+more optimistic than the flat block. The leaf stage now moves every
+input port buffer more than 10 um from its pin to the nearest point of
+the core, in the same edit and routing sessions as the leaf buffers,
+and its check fails for a buffer still over 10 um (``FAIL port``, with
+a bad case at 0.5 um). Output buffers drive their port's wire, which the
+models' output tables take in as load, and are left where they are.
+
+Run 49 is ``make signoff`` at 8 threads in run 47's checkout and build,
+continued at 7fdca39, so every stage up to the leaf balance is run
+47's and the leaf stage and every stage after it ran again:
+
+- the edit step moved the same leaf buffer as run 48 (67.6 ps at SS)
+  and 25 input buffers (``scan_in`` 0 to 9 and 11 to 14, ``tap_tdi``,
+  ``tap_tms``, ``tap_trst_n``, ``test_mode``, ``cmp_data[228:225]``,
+  ``err_valid[0]``, ``rld_ready`` and ``apb_pwdata[31]``), each legal
+  within 1.6 um of its target, and 52 nets lost their wires;
+- detailed routing ended with 0 markers after 55 minutes (1,389, 1,107,
+  1,107, 6 and 0 markers over five passes);
+- the check read 54.9 ps of clock-pin slew at SS and the furthest port
+  buffer 9.4 um from ``scan_in[10]``, whose buffer had not needed to
+  move. Every mode met setup, but hold missed by 3.1 ps at FF in the
+  first round; one round gave the 26 moved buffers the next slower Vt,
+  and every mode then met (setup +7.5 ps at SS, hold +0.6 ps at FF in
+  the stage's view).
+
+======================================  ==============================================
+Run 49 (commit 7fdca39)                 Result
+======================================  ==============================================
+whole sign-off run                      SIGNOFF PASS: 29 passed; not applicable:
+                                        frozen, antenna, rebuilt, levels, faults
+setup, hold                             +5.1 ps at SS (``err_valid[0]`` to
+                                        ``u_recovery.refetch_fail``), +0.6 ps at FF
+                                        (``u_reload.g_place[0].data[56]``), every
+                                        mode; shift +947.4 ps setup at SS
+clock-pin slew at TT                    51.5 ps worst
+IR drop                                 VDD 1.86%, VSS 1.83% (estimate)
+power                                   64.97 mW on the workload at TT (estimate);
+                                        clock 8.35 mW, sequential 5.17 mW
+cells, area                             71,349 cells, 10,602 um2 of cells, die
+                                        31,994 um2, 65,742 cells after synthesis
+record                                  16 of 16 items within tolerance
+BIST start transition (mbist)           +128.2 ps setup at SS, +3.3 ps hold at FF
+own checks (``make signoff``)           168 items, none failed: core registers 485
+                                        to 540 ps (skew 55 ps), macros 64 ps ahead,
+                                        2,710 shift hops at +17.5 ps of hold at SS
+                                        and +0.6 ps at FF, BIST with the per-macro
+                                        faults, scan, four-state reset,
+                                        launch-on-capture, macro timing
+views (``make views``)                  every view written and read back, every
+                                        check passed; Liberty models within 3.1 ps
+                                        of the flat block (setup under the strong
+                                        driver -3.0 ps at ``rld_data[94]``)
+``make sdf-bist``                       BIST on all 12 macros, each planted fault
+                                        flagged on its macro alone, at SS and FF
+``make sdf-loc``                        pulses, spacing, start and count pass; every
+                                        chain equal to the unit-delay run bit by bit
+                                        at SS and FF (2,510 flops changed by the
+                                        capture)
+======================================  ==============================================
+
+The worst setup path of the sign-off run (+5.1 ps, against run 48's
++7.5 ps) starts at ``err_valid[0]``, whose input buffer the stage moved
+to its pin and then gave RVT in its hold round, which that hold miss did
+not need; the stage's own view read +7.5 ps. Which of the two changes
+costs the 2.4 ps was not measured. The hold margin at FF is 0.6 ps, at
+the same scan input that missed in run 48.
+
+The bad cases then ran on run 49's build (``make -k leaf-cases
+views-cases checks-cases``, and ``make sdf-cases`` with the SDF runs).
+Every case of the leaf stage (2), the own checks (20) and the SDF runs
+(4, among them the new slow register, whose unload differs from the
+unit-delay run in 2 bits of chain 4) failed for its item. Of the 13
+views cases, one passed where it must fail: ``views_sdc_renamed_pin``
+renamed ``u_mbist.running`` in the written func SDC, and the mends had
+removed the case analysis that named it, so the fault matched nothing.
+The case now renames the first flop that the written SDC names by a pin
+(on run 49 ``u_apb.irq_seen_last[1]``, a reference pin of the APB port
+budgets) and stops if there is none; run again, all 13 views cases
+failed for their items.
 

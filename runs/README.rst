@@ -423,13 +423,24 @@ exist at that stage. The commit is the one whose files made the run.
      - 0
      - 0
      - clock leaf stage: the leaf buffer of 10 registers at 67.6 ps of slew at SS moved 40 um to their centre, its two nets routed again (0 markers, 43 min), one hold miss of 1.6 ps at FF met by giving it RVT; record of exceptions renewed by --only exceptions --record; SIGNOFF PASS (29 checks), clock-pin slew 51.3 ps at TT, IR 1.86/1.83%, 64.97 mW, 71,349 cells
+   * - 49
+     - ``make signoff`` in run 47's checkout and build, continued at the leaf stage with port buffers, 8 threads
+     - 7fdca39
+     - +5.1
+     - 0
+     - +0.6
+     - 0
+     - 0
+     - leaf stage: the same leaf buffer and 25 input port buffers (10 to 134 um from their pins) moved, 52 nets routed again (0 markers, 55 min), a hold miss of 3.1 ps at FF met by the next slower Vt on the 26 moved buffers; SIGNOFF PASS (29 checks), clock-pin slew 51.5 ps at TT, IR 1.86/1.83%, 64.97 mW, 71,349 cells; every own check (168 items), view check and annotated BIST and launch-on-capture run passes (launch-on-capture against the unit-delay run); Liberty models within 3.1 ps of the flat block
 
 Runs 32 to 34 and 37 were trials of release 1.1 whose build folders and
 records were lost with their machine; release 1.1 was begun again from
 release 1.0.1 in runs 39 to 45, recorded in "Runs 39 to 45: clock
 gating, area and power recovery". Run 47, the layout of the mends to
 the interrupt crossing, the BIST result copies and the BIST start
-timing, and run 48, which signs it off after a clock leaf stage, are
+timing, run 48, which signs it off after a clock leaf stage, and run
+49, which moves the input port buffers to their pins in the same stage
+and is the layout of main, are
 recorded in "Run 47: interrupt crossing, BIST results and BIST start
 timing".
 
@@ -453,6 +464,8 @@ corrections of release 1.0.1, tried from the closing repair on run 26's
 routed database, the two stops of the first whole run with them, the
 slew and routing-stop fixes of the closing repair, and the release
 run). signoff.csv holds the figures of run 43 (release 1.1), written by
-``signoff run --record`` on run 43's build, bist_results.txt the per-macro BIST faults on the final netlist of
+``signoff run --record`` on run 43's build, but for the exceptions and
+excepted endpoints, which ``signoff run --only exceptions --record``
+renewed on run 48's build, bist_results.txt the per-macro BIST faults on the final netlist of
 run 38, and bist_sdf_results.txt the same with SDF delays at SS and FF
-on the final database of run 43 (release 1.1).
+on the final database of run 49 (main).

@@ -11,17 +11,22 @@ March C- memory BIST and an IEEE 1149.1 TAP.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the final GDS of run 48 (the mends after release 1.1,
-commit f0a5a58; SIGNOFF PASS, not a release), drawn by `make picture`: the standard-cell rows in blue (M1), the M5
-routing in red, and the SRAM macros dark with their names, since their
-GDS views are empty. The four data macros lie along the north edge, the
-four check macros below them, the four staging macros in the south
-band, and the APB, TAP and scan pins on the west edge.
+The picture is the final GDS of run 49 (main, commit 7fdca39; SIGNOFF
+PASS, not a release), drawn by `make picture`: the standard-cell rows in
+blue (M1), the M5 routing in red, and the SRAM macros dark with their
+names, since their GDS views are empty. The four data macros lie along
+the north edge, the four check macros below them, the four staging
+macros in the south band, and the APB, TAP and scan pins on the west
+edge.
 
-**Status: release 1.1 signed off by the sign-off command, with three
-listed misses; main, with the mends after it, signed off by the
-sign-off command in run 48 (SIGNOFF PASS, commit f0a5a58), not a
-release.** Run 43 is one `make signoff` from an empty build
+**Status: release 1.1 (tag v1.1, commit df9b631, run 43) is signed off
+by the sign-off command, with three listed misses. Main, with the mends
+after it, is signed off by the sign-off command in run 49 (SIGNOFF PASS,
+29 checks, commit 7fdca39), and every own check, the annotated BIST and
+launch-on-capture runs and every view check pass on its final netlist;
+main is not a release.**
+
+**Release 1.1.** Run 43 is one `make signoff` from an empty build
 folder in a clean checkout of 72d3ba8, stopped once in the closing
 repair's routing and resumed there in the same checkout. Release 1.1
 is commit df9b631, which adds three commits that no layout stage reads
@@ -44,49 +49,45 @@ for their item there, `make macro-timing` passes, and so do BIST and
 launch-on-capture with SDF delays at SS and FF (runs/09-recovery.rst,
 section 7).
 
-**After release 1.1 (main):** a leaf balance stage between the closing
-repair and the final stage (`make balance`, flow/balance.tcl, 8ec15ac)
-gives the clock cells of the latest core registers the next faster
-threshold voltage on the routed wires. Run 46, `make signoff` at 8ec15ac
-resumed from run 43's closing-repair database, swaps 20 cells from LVT
-to SLVT and ends SIGNOFF PASS (29 checks) with every own check passing:
-core skew 55 ps (at most 60), setup +7.0 ps at SS, hold +2.3 ps at FF
-(runs/09-recovery.rst, section 9). Run 46 is not a release, since it
-was not built from a clean checkout.
+**Main.** Beyond release 1.1, main holds:
 
-Main then mends three faults (runs/10-mends.rst): an interrupt event
-counted just before or after a core reset no longer goes missing from
-IRQ_STATUS, BIST_RESULT never reads done with flags that a TAP reset or
-a new start has cleared, and the BIST start transition (run flag and
-macro selects to every macro pin in one core period) is timed in the
-mbist and func modes. The testbench checks the first two and fails on
-the RTL before the mends. **Run 47**, a whole `make signoff` of these
-mends from an empty build folder, continued at three later commits of
-the flow (global-route repair, closing repair, leaf balance; deba044),
-ended SIGNOFF FAIL on clock-pin slew (63.6 ps at TT on the ten
-registers of one leaf buffer placed 40 um from them) and on the record
-of the exceptions that the mends changed. A clock leaf stage (`make
-leaf`, flow/leaf.tcl, flow/leaf_check.tcl) now moves such a buffer to
-its registers' centre on the routed database and routes its two nets
-again. **Run 48**, `make signoff` in run 47's checkout and build
-continued at f0a5a58 (the leaf stage, the renewed record of the
-exceptions, and an empty signoff/pending), ends **SIGNOFF PASS** (29
-checks): setup +7.5 ps at SS and hold +2.5 ps at FF in every mode,
-clock-pin slew 51.3 ps at TT, IR 1.86%/1.83% and 64.97 mW (estimates),
-71,349 cells. Every own check of `make signoff` passes on run 48's final netlist and database (168
-items): BIST on all 12 macros with the per-macro faults, the scan flush
-and pattern, the four-state reset, core skew 55 ps, 2,710 shift hops at
-+17.3/+2.5 ps, launch-on-capture, the clock gates, the equivalence and
-the macro timing, and so does BIST with SDF delays at SS and FF (`make
-sdf-bist`). **Launch-on-capture with SDF delays fails at SS** (`make
-sdf-loc`: 7 of 16 chains unload values that differ from the
-scan-inserted netlist's capture; cause not established), and the
-Liberty models' check misses one item (`scan_in[8]`, 5.5 ps against
-5.0 ps), as in release 1.1. The mends are signed off on main but
-are no release: runs 47 and 48 were not built in one run from a clean
-checkout, and the targets table keeps release 1.1's figures with runs
-47 and 48 in rows of their own. CI (.ci/run) passed in a fresh clone of 8a3e06d, which holds the
-leaf stage and run 48's records, in 777 s with an empty HOME.
+- three mends of the design (runs/10-mends.rst, sections 1 to 4): an
+  interrupt event of the core domain reaches IRQ_STATUS across a core
+  reset, as the interface, section 6, requires; BIST_RESULT returns the
+  old or the cleared result across a TAP reset or a new start, never
+  done with cleared flags; and the BIST start transition (run flag and
+  macro selects to every macro pin in one core period) is timed in the
+  mbist and func modes. The testbench checks the first two, and fails
+  on the RTL before the mends;
+- the tree stage's shared lift buffers (4d081d0);
+- the leaf balance stage (`make balance`), which gives the clock cells
+  above the latest core registers the next faster threshold voltage,
+  and those above the earliest the next slower, on the routed wires;
+- the leaf stage (`make leaf`), which moves each clock buffer whose
+  register pins read over 60 ps of slew at SS to its registers' centre,
+  and each input port buffer more than 10 um from its pin to the pin,
+  routes their nets again and times every mode;
+- a unit-delay reference for `make sdf-loc`: the annotated capture is
+  compared with a run of the same netlist in which registers, latches
+  and macros switch 1 ps after their clock and nothing else has delay.
+
+**Run 49** is the layout of main. Its stages up to the leaf balance are
+run 47's, one `make signoff` from an empty build folder at 4051fa8,
+continued in the same checkout at three later commits of the flow; the
+leaf stage and every stage after it ran at 7fdca39 (runs/10-mends.rst,
+sections 5 to 7). It ends **SIGNOFF PASS** (29 checks): setup +5.1 ps
+at SS and hold +0.6 ps at FF in every mode, clock-pin slew 51.5 ps at
+TT, IR 1.86%/1.83% and 64.97 mW (estimates), 71,349 cells. On its final
+netlist and database every own check of `make signoff` passes (168
+items, among them BIST on all 12 macros with the per-macro faults, the
+scan flush and pattern, the four-state reset, core skew 55 ps, 2,710
+shift hops at +17.5/+0.6 ps, launch-on-capture and the macro timing),
+`make views` writes and reads back every view and every view check
+passes (the Liberty models within 3.1 ps of the flat block at every
+port and check point), and BIST and launch-on-capture with SDF delays
+pass at SS and FF (`make sdf-bist sdf-loc`). Main is no release, since
+run 49 was not built in one run from a clean checkout; the targets
+table keeps release 1.1's figures, with run 49's in rows of their own.
 Release 1.0.1 (748e53b, run 38) stays tagged v1.0.1 with
 doc/release-1.0.1.rst, and release 1.0 (727a57a, run 26) v1.0 with
 doc/release-1.0.rst.
@@ -96,10 +97,7 @@ functional clock gates over 6,932 of 10,252 flops, in place of 11),
 proves each changed RTL module sequentially equivalent to release 1.0.1
 (`make rtl-equiv`), times the SRAMs with their views scaled to each
 corner in every mode (block specification, section 11.3), and follows
-the smaller area with a smaller core. The main branch after df9b631
-also shares the tree stage's lift buffers on tree nets (4d081d0), so
-its tree stage differs from release 1.1's; runs 47 and 48 laid it out
-and signed it off.
+the smaller area with a smaller core.
 
 ## Targets and results
 
@@ -120,14 +118,18 @@ views, and IR on the limits' added SRAM power, so they are estimates.
 | SLVT share | at most 28% of cells | 0.6% (426 of 71,875 cells) | run 43, df9b631 |
 | Chain lengths | within one flop | 16 chains of 634 and 635 flops; flush and pattern through every chain of the final netlist, also driven from the STIL description | run 43, df9b631 |
 | Shift at 50 MHz | closed | setup +946.3 ps at SS; hold +2.3 ps at FF; every branch change of every chain (2,756 hops) at least +21.1 ps of hold at SS and +3.4 ps at FF (`make shift-hops`) | run 43, df9b631 |
+| Shift at 50 MHz, main | closed | setup +947.4 ps at SS; hold +0.6 ps at FF; every branch change of every chain (2,710 hops) at least +17.5 ps of hold at SS and +0.6 ps at FF (`make shift-hops`) | run 49, 7fdca39 |
 | Launch-on-capture | two core-clock pulses from the pulse controller | two pulses one period apart at every enabled register clock net, and the unloaded state equal to the scan-inserted netlist's capture bit by bit (`make loc`, zero delay), and with SDF delays at SS and FF (`make sdf-loc`, Icarus) | run 43, df9b631 |
+| Launch-on-capture, main | as above | two pulses one period apart at every enabled register clock net; the unload equal to the scan-inserted netlist's capture (`make loc`) and, with SDF delays at SS and FF, to the unit-delay run of the final netlist bit by bit (`make sdf-loc`, Icarus) | run 49, 7fdca39 |
 | Clock trees at SS (block specification, section 10) | core insertion at most 560 ps, skew at most 60 ps, SRAM clocks 30 to 70 ps early | **miss**: core 490 to 559 ps, skew 69 ps (1st to 99th percentile 493.0 to 545.5 ps); SRAM clocks 63 ps early; APB 136 to 163 ps, TAP 90 to 117 ps | run 43, df9b631 |
-| Clock trees at SS, with the leaf balance stage (main) | as above | core 490 to 544 ps, skew 55 ps; SRAM clocks 63 ps early; SIGNOFF PASS with setup +7.0 ps, hold +2.3 ps | run 46, 8ec15ac |
+| Clock trees at SS, main | as above | core 485 to 540 ps, skew 55 ps; SRAM clocks 64 ps early; APB 144 to 173 ps, TAP 99 to 124 ps | run 49, 7fdca39 |
 | Clock-pin slew | at most 60 ps at TT | 54.9 ps worst | run 43, df9b631 |
-| Clock-pin slew, with the mends (main) | at most 60 ps at TT | 51.3 ps worst, 0 of 10,279 pins over (run 47: 63.6 ps on 10 pins, before the clock leaf stage) | run 48, f0a5a58 |
-| Every mode at SS and FF, with the mends (main) | 850 MHz (1.176 ns) | setup +7.5 ps at SS, hold +2.5 ps at FF; IR 1.86/1.83%, 64.97 mW (estimates); SIGNOFF PASS (29 checks) | run 48, f0a5a58 |
-| BIST start transition, with the mends (main) | timed in mbist at SS and FF | +128.2 ps setup at SS, +3.2 ps hold at FF (OpenSTA query of run 47's final database; not timed again on run 48's, whose leaf stage changed no register on it) | run 47, deba044 |
-| BIST on every macro | passes on the final routed netlist | 12 of 12 pass, and a stuck-at 1 and a stuck-at 0 planted in each macro are each flagged on that macro alone, at zero delay and with SDF delays at SS and FF (`make sdf-bist`, runs/bist_sdf_results.txt) | run 43, df9b631 |
+| Clock-pin slew, main | at most 60 ps at TT | 51.5 ps worst | run 49, 7fdca39 |
+| Every mode at SS and FF, main | 850 MHz (1.176 ns) | setup +5.1 ps at SS, hold +0.6 ps at FF, in every mode; shift +947.4 ps setup at SS; IR 1.86/1.83%, 64.97 mW (estimates); SIGNOFF PASS (29 checks) | run 49, 7fdca39 |
+| BIST start transition, main | timed in mbist at SS and FF | +128.2 ps setup at SS, +3.3 ps hold at FF (OpenSTA query of the final database in the mbist mode; macro pins, so estimates) | run 49, 7fdca39 |
+| BIST on every macro | passes on the final routed netlist | 12 of 12 pass, and a stuck-at 1 and a stuck-at 0 planted in each macro are each flagged on that macro alone, at zero delay and with SDF delays at SS and FF (`make sdf-bist`) | run 43, df9b631 |
+| BIST on every macro, main | as above | the same, with SDF delays at SS and FF (`make sdf-bist`, runs/bist_sdf_results.txt) and at zero delay (`make bist-faults`) | run 49, 7fdca39 |
+| Hand-off timing models | every port within 5 ps of the flat block at three drive and load points (integration notes, section 1) | release 1.1: **miss**, `scan_in[7]` 5.3 ps (SS) and 5.4 ps (TT) under the strong driver; main: largest difference 3.1 ps, every port, corner and point | run 43, df9b631; run 49, 7fdca39 |
 | DRC, LVS, routing | clean | DRC: 0 judged markers in the 69 of 345 windows that the deck ran on (markers in 17 rules that stock blocks also break are not judged; the SRAMs are black boxes); LVS clean; 0 router markers | run 43, df9b631 |
 | Line updates | at least 2,000 per kcycle | 2001 | run 43, df9b631 |
 | Cells | about 50,000 (sign-off ceiling 100,000) | 65,262 after synthesis, 71,875 final (release 1.0: 77,034) | run 43, df9b631 |
@@ -278,26 +280,23 @@ and doc/release-1.1.rst):
 
 Open, and weaknesses:
 
-- the mends (runs 47 and 48, runs/10-mends.rst) are signed off on main
-  but are no release, since they were not built in one run from a clean
-  checkout;
-- **own check failed on run 48's build:** `make sdf-loc` at SS unloads
-  values that differ from the scan-inserted netlist's capture in 7 of
-  16 chains (1 to 273 bits a chain), while the zero-delay run and the
-  sign-off timing of the capture mode pass; the cause is not
-  established, and the FF run did not start. `make sdf-bist` passes at
-  SS and FF there (runs/bist_sdf_results.txt, run 48);
-- on run 48's build the Liberty models' check misses one item, as in
-  release 1.1: the setup of `scan_in[8]` under the strong driver is
-  5.5 ps (SS) and 5.0 ps (TT) more optimistic than the flat block,
-  against 5.0 ps; every other view check passes. `make views-cases` and
-  `make sdf-cases` were not run on that build;
-- the clock leaf stage's bad case (`make leaf-cases`) lowers its limit;
-  no case gives it a database with a far leaf buffer, and its hold
-  round (a slower Vt for the moved buffers) has no case of its own.
-  Its routing session reroutes the whole die (43 minutes in run 48).
+- main (run 49, runs/10-mends.rst) is signed off but is no release,
+  since run 49 was not built in one run from a clean checkout;
+- run 49 meets hold at FF by 0.6 ps, at the scan input of
+  `u_reload.g_place[0].data[56]`, which a register below the moved
+  clock buffer feeds (shift hops: the same 0.6 ps);
+- the leaf stage's bad cases (`make leaf-cases`) lower its slew limit
+  and its port distance; no case gives it a database with a far leaf
+  buffer or a far port buffer, and its hold round has no case of its
+  own. The hold round gives every moved buffer the next slower Vt, not
+  only those on the missing paths: in run 49 a hold miss of 3.1 ps at FF
+  slowed all 26 moved buffers, among them the input buffer of
+  `err_valid[0]`, on whose path the worst setup of run 49 lies (+5.1 ps
+  at SS, where the stage's own view read +7.5 ps). Its routing session reroutes the whole die (55 minutes in run 49).
   Why the tree stage left a leaf buffer 40 um from its registers, next
-  to its gate clone, is not established;
+  to its gate clone, is not established. Output port buffers are not
+  moved and stand up to 148 um from their pins; the model check passes
+  for every output;
 - the leaf balance stage now also slows early registers (LVT to RVT);
   no bad case gives it a slew miss from such a swap;
 - the testbench's BIST_STATUS read after a second start cannot fail on
@@ -343,11 +342,13 @@ Open, and weaknesses:
   project's equivalence check refuses it (`make rtl-equiv-cases`), and
   control mutant 107 is proven equivalent there;
 - the annotated BIST and capture runs use Icarus, which applies none of
-  the kit's timing checks, with SDF that holds no SDC derate; Icarus's
-  unload of the capture differs from Verilator's zero-delay record in
-  388 bits of bank ECC and BIST flops at zero delay too (`make
-  sdf-loc-models` fails, a listed miss); the SRAM write enables are not
-  held off in shift, which may be the cause and was not proved;
+  the kit's timing checks, with SDF that holds no SDC derate. Icarus's
+  unit-delay unload of the capture differs from Verilator's cycle-based
+  record (`make sdf-loc-models` fails, a listed miss) in 19 bits on run
+  49's final netlist: 17 flops of the BIST results (`u_mbist.fail_q`,
+  `done_q`, the start synchronizer and `u_apb.bist_fail_apb`), whose
+  cause is not established, and two ECC syndrome flops of bank 1 that
+  Icarus reads as unknown from a macro word that was never written;
 - the scan-enable check compares bare arrivals at the clock multiplexer
   (no uncertainty, no glitch model), does not check the hold side at
   the SE pins, and runs its bad cases at SS only;
@@ -399,9 +400,13 @@ cases failed for its item, among them the SDC case added in 1.1
 rtl-equiv-cases breakdown-cases` at df9b631 (4 minutes). The second
 equivalence case, control mutant 109 (2ef17c0), is on main only; it
 was refused when it was added. The leaf balance stage's case (`make
-balance-cases`) fails for its item on run 46's build, the clock leaf
-stage's case (`make leaf-cases`) on run 48's, and the three SDF cases
-(`make sdf-cases`) on run 43's.
+balance-cases`) fails for its item on run 46's build. On run 49's
+build every case of `make leaf-cases` (2), `make checks-cases` (20),
+`make sdf-cases` (4, with the slow-register case of the unit-delay
+reference) and `make views-cases` (13) fails for its item; the views
+case of a renamed SDC pin first passed there, since the flop it renamed
+is no longer in the func SDC, and was mended (runs/10-mends.rst,
+section 7).
 
 ## Building and testing
 
@@ -432,7 +437,7 @@ its check for the item it names.
 
 | Target | What it runs |
 |---|---|
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `balance`, `leaf`, `final` | the stages of the flow, each rebuilt when the content of its inputs changes; `balance` gives clock cells of late core registers a faster threshold voltage on the routed database and times every mode; `leaf` moves a clock buffer whose register pins read over 60 ps of slew at SS to its registers' centre, routes its nets again and times every mode |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `balance`, `leaf`, `final` | the stages of the flow, each rebuilt when the content of its inputs changes; `balance` gives clock cells of late core registers a faster threshold voltage on the routed database and times every mode; `leaf` moves a clock buffer whose register pins read over 60 ps of slew at SS to its registers' centre, and an input port buffer more than 10 um from its pin to the pin, routes their nets again and times every mode |
 | `make early`, `make check-floorplan` | `signoff run --early` and the floorplan check on the placed database |
 | `make early-ir` | static IR at the floorplan with sign-off's power model |
 | `make checks` | scan flush, chain balance, four-state reset, SLVT share, core shape, clock trees, BIST, shift exception, per-macro BIST faults, STIL-driven shift, launch-on-capture and scan enable on the final netlist |
@@ -444,7 +449,7 @@ its check for the item it names.
 | `make scan-enable` | `scan_en` free at SS and FF against its capture and shift windows |
 | `make macro-timing` | SRAM paths with the macro views scaled to the corners by the kit's cell ratios |
 | `make breakdown` | cells, area and power of the final database by cell class and by unit, with sign-off's power output; `make breakdown-cases` must fail on its bad case |
-| `make sdf-bist`, `make sdf-loc` | BIST on all 12 macros and launch-on-capture with SDF delays at SS and FF (48 minutes with `make sdf-cases` at -j3 on run 43's build) |
+| `make sdf-bist`, `make sdf-loc` | BIST on all 12 macros with SDF delays at SS and FF, and launch-on-capture with SDF delays at SS and FF against a unit-delay run of the same netlist (about 70 minutes with `make views sdf-cases` at -j3 on run 49's build) |
 | `make model` | the Murphi message and pipeline models |
 | `make clock-gates`, `make rtl-equiv` | clock gates of the synthesized netlist (gates, flops per gate, no hold multiplexer in a gated group), and sequential equivalence of each changed RTL module with release 1.0.1 |
 | `make feed-points` | the feed points of the sign-off configuration from the grid's M9 straps and bump sites |
