@@ -88,6 +88,8 @@ port and check point), and BIST and launch-on-capture with SDF delays
 pass at SS and FF (`make sdf-bist sdf-loc`). Main is no release, since
 run 49 was not built in one run from a clean checkout; the targets
 table keeps release 1.1's figures, with run 49's in rows of their own.
+CI (.ci/run) passed in a fresh clone of 6701105, which holds run 49's
+records, in 810 s with an empty HOME.
 Release 1.0.1 (748e53b, run 38) stays tagged v1.0.1 with
 doc/release-1.0.1.rst, and release 1.0 (727a57a, run 26) v1.0 with
 doc/release-1.0.rst.
